@@ -724,7 +724,9 @@ module nandseq #(
     .X(scan_out_7)
   );
 
-  // test mode turns dq[3:0] into scan inputs and dq[7:4] into scan outputs
+  // Test mode turns dq[3:0] into scan inputs and dq[7:4] into scan outputs. The output selection
+  // is a kit cell, so that case analysis on test_mode cuts the functional drive in shift and the
+  // scan output in function; synthesis shares the terms of a plain multiplexer between the two.
   assign ch0_dq_c2p[0] = ch0_dq_drive[0];
   assign ch0_dq_c2p_en[0] = ~test_mode_in & ch0_dq_enable;
   assign ch0_dq_c2p[1] = ch0_dq_drive[1];
@@ -733,13 +735,33 @@ module nandseq #(
   assign ch0_dq_c2p_en[2] = ~test_mode_in & ch0_dq_enable;
   assign ch0_dq_c2p[3] = ch0_dq_drive[3];
   assign ch0_dq_c2p_en[3] = ~test_mode_in & ch0_dq_enable;
-  assign ch0_dq_c2p[4] = test_mode_in ? scan_out_0 : ch0_dq_drive[4];
+  sg13g2_mux2_1 u_test_select_ch0_dq_4 (
+    .A0(ch0_dq_drive[4]),
+    .A1(scan_out_0),
+    .S(test_mode_in),
+    .X(ch0_dq_c2p[4])
+  );
   assign ch0_dq_c2p_en[4] = test_mode_in | ch0_dq_enable;
-  assign ch0_dq_c2p[5] = test_mode_in ? scan_out_1 : ch0_dq_drive[5];
+  sg13g2_mux2_1 u_test_select_ch0_dq_5 (
+    .A0(ch0_dq_drive[5]),
+    .A1(scan_out_1),
+    .S(test_mode_in),
+    .X(ch0_dq_c2p[5])
+  );
   assign ch0_dq_c2p_en[5] = test_mode_in | ch0_dq_enable;
-  assign ch0_dq_c2p[6] = test_mode_in ? scan_out_2 : ch0_dq_drive[6];
+  sg13g2_mux2_1 u_test_select_ch0_dq_6 (
+    .A0(ch0_dq_drive[6]),
+    .A1(scan_out_2),
+    .S(test_mode_in),
+    .X(ch0_dq_c2p[6])
+  );
   assign ch0_dq_c2p_en[6] = test_mode_in | ch0_dq_enable;
-  assign ch0_dq_c2p[7] = test_mode_in ? scan_out_3 : ch0_dq_drive[7];
+  sg13g2_mux2_1 u_test_select_ch0_dq_7 (
+    .A0(ch0_dq_drive[7]),
+    .A1(scan_out_3),
+    .S(test_mode_in),
+    .X(ch0_dq_c2p[7])
+  );
   assign ch0_dq_c2p_en[7] = test_mode_in | ch0_dq_enable;
   assign ch1_dq_c2p[0] = ch1_dq_drive[0];
   assign ch1_dq_c2p_en[0] = ~test_mode_in & ch1_dq_enable;
@@ -749,13 +771,33 @@ module nandseq #(
   assign ch1_dq_c2p_en[2] = ~test_mode_in & ch1_dq_enable;
   assign ch1_dq_c2p[3] = ch1_dq_drive[3];
   assign ch1_dq_c2p_en[3] = ~test_mode_in & ch1_dq_enable;
-  assign ch1_dq_c2p[4] = test_mode_in ? scan_out_4 : ch1_dq_drive[4];
+  sg13g2_mux2_1 u_test_select_ch1_dq_4 (
+    .A0(ch1_dq_drive[4]),
+    .A1(scan_out_4),
+    .S(test_mode_in),
+    .X(ch1_dq_c2p[4])
+  );
   assign ch1_dq_c2p_en[4] = test_mode_in | ch1_dq_enable;
-  assign ch1_dq_c2p[5] = test_mode_in ? scan_out_5 : ch1_dq_drive[5];
+  sg13g2_mux2_1 u_test_select_ch1_dq_5 (
+    .A0(ch1_dq_drive[5]),
+    .A1(scan_out_5),
+    .S(test_mode_in),
+    .X(ch1_dq_c2p[5])
+  );
   assign ch1_dq_c2p_en[5] = test_mode_in | ch1_dq_enable;
-  assign ch1_dq_c2p[6] = test_mode_in ? scan_out_6 : ch1_dq_drive[6];
+  sg13g2_mux2_1 u_test_select_ch1_dq_6 (
+    .A0(ch1_dq_drive[6]),
+    .A1(scan_out_6),
+    .S(test_mode_in),
+    .X(ch1_dq_c2p[6])
+  );
   assign ch1_dq_c2p_en[6] = test_mode_in | ch1_dq_enable;
-  assign ch1_dq_c2p[7] = test_mode_in ? scan_out_7 : ch1_dq_drive[7];
+  sg13g2_mux2_1 u_test_select_ch1_dq_7 (
+    .A0(ch1_dq_drive[7]),
+    .A1(scan_out_7),
+    .S(test_mode_in),
+    .X(ch1_dq_c2p[7])
+  );
   assign ch1_dq_c2p_en[7] = test_mode_in | ch1_dq_enable;
 
   // boundary scan

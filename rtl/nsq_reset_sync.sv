@@ -18,7 +18,13 @@ module nsq_reset_sync (
     end
   end
 
-  // scan drives the reset pin straight to the flops
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // Scan drives the reset pin straight to the flops. The selection is a kit cell, since synthesis
+  // otherwise adds a consensus term that keeps the raw pin on the functional path.
+  sg13g2_mux2_1 u_test_select (
+    .A0(released),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
