@@ -155,6 +155,7 @@ module nsq_channel #(
 
   // timing generator and flash I/O
   logic             op_valid;
+  logic             op_hold;
   logic [2:0]       op_kind;
   logic [7:0]       op_byte;
   logic [7:0]       op_count;
@@ -371,6 +372,7 @@ module nsq_channel #(
     .op_count(op_count),
     .op_count_less(op_count_less),
     .op_ce(op_ce),
+    .op_hold(op_hold),
     .op_accept(op_accept),
     .write_go(write_go),
     .write_buf_go(write_buf_go),
@@ -402,6 +404,7 @@ module nsq_channel #(
     .op_count(op_count),
     .op_count_less(op_count_less),
     .op_ce(op_ce),
+    .op_hold(op_hold),
     .op_accept(op_accept),
     .write_go(write_go),
     .write_buf_go(write_buf_go),

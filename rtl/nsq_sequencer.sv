@@ -75,6 +75,7 @@ module nsq_sequencer (
   output logic [7:0]  op_count,
   output logic [15:0] op_count_less,
   output logic [1:0]  op_ce,
+  output logic        op_hold,
   input  logic        op_accept,
   input  logic        write_go,
   input  logic        write_buf_go,
@@ -265,7 +266,7 @@ module nsq_sequencer (
     op_count_less = 16'd0;
     case (ir_op)
       I_CMD: begin
-        op_valid = exec & ~data_wait & (~ir_flags[2] | rb_ready);
+        op_valid = exec & ~data_wait;
         op_kind = OP_CMD;
         op_byte = (ir_flags[0] & last_flag) ? ir_target : ir_a;
       end
@@ -301,6 +302,10 @@ module nsq_sequencer (
   end
 
   assign op_ce = cur_lun[2:1];
+
+  // a command that waits for R/B# is loaded into the output registers at once and strobed only
+  // once R/B# is high, so that a RESET behind another target's busy poll keeps the poll loop
+  assign op_hold = (ir_op == I_CMD) & ir_flags[2] & ~rb_ready;
 
   // the timing generator's accept, formed here from the instruction word and its readiness
   always_comb begin

@@ -17,6 +17,7 @@ module nsq_timing_gen (
   input  logic [7:0]  op_count,
   input  logic [15:0] op_count_less,
   input  logic [1:0]  op_ce,
+  input  logic        op_hold,
   output logic        op_accept,
   output logic        write_go,
   output logic        write_buf_go,
@@ -176,7 +177,7 @@ module nsq_timing_gen (
   assign continuing = boundary & ((phase == P_PAUSE) | (phase == P_HIGH)) & left_nonzero & ~flush;
 
   assign write_clear = (rhw_left == 8'd0) & (rhz_left == 8'd0) & (gap_left == 8'd0) & (cs_left == 8'd0);
-  assign write_ready = ce_ok & write_clear & ~block & ((op_kind != OP_DOUT_BUF) | fo_valid);
+  assign write_ready = ce_ok & write_clear & ~block & ~op_hold & ((op_kind != OP_DOUT_BUF) | fo_valid);
   assign read_ready = ce_ok & (cs_left == 8'd0) & ~block & ~dq_oe & ((op_kind != OP_DIN_BUF) | fi_ready);
 
   // whether an operation of each kind would start now, from the registers alone, so that the
