@@ -120,6 +120,11 @@ module nandseq #(
   logic [7:0] ch1_dq_c2p_en;
 
   // core side
+  logic core_host_rx_valid;
+  logic [7:0] core_host_rx_data;
+  logic [7:0] core_ch0_dq_in;
+  logic [7:0] core_ch1_dq_in;
+  logic [2:0] core_slot_id;
   logic core_host_rx_ready;
   logic core_host_tx_valid;
   logic [7:0] core_host_tx_data;
@@ -840,6 +845,43 @@ module nandseq #(
     .tdo(bsr_out)
   );
 
+  // Under EXTEST the data inputs reach the boundary register only and the core sees them low,
+  // since the board test drives them from other chips at TCK timing. The gates are kit cells, so
+  // that case analysis on extest removes those paths from the core's registers.
+  sg13g2_nor2b_1 u_isolate_host_rx_valid (
+    .A(extest),
+    .B_N(host_rx_valid_in),
+    .Y(core_host_rx_valid)
+  );
+
+  for (genvar index = 0; index < 8; index++) begin : g_isolate_byte
+    sg13g2_nor2b_1 u_isolate_host_rx_data (
+      .A(extest),
+      .B_N(host_rx_data_in[index]),
+      .Y(core_host_rx_data[index])
+    );
+
+    sg13g2_nor2b_1 u_isolate_ch0_dq (
+      .A(extest),
+      .B_N(ch0_dq_in[index]),
+      .Y(core_ch0_dq_in[index])
+    );
+
+    sg13g2_nor2b_1 u_isolate_ch1_dq (
+      .A(extest),
+      .B_N(ch1_dq_in[index]),
+      .Y(core_ch1_dq_in[index])
+    );
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_isolate_slot
+    sg13g2_nor2b_1 u_isolate_slot_id (
+      .A(extest),
+      .B_N(slot_id_in[index]),
+      .Y(core_slot_id[index])
+    );
+  end
+
   // input cells in chain order
   assign bsr_sense[0] = host_rx_valid_in;
   assign bsr_sense[1] = host_rx_data_in[0];
@@ -987,8 +1029,8 @@ module nandseq #(
     .host_rx_clk(host_rx_clk_in),
     .test_mode(test_mode_in),
     .scan_en(scan_en_in),
-    .host_rx_valid(host_rx_valid_in),
-    .host_rx_data(host_rx_data_in),
+    .host_rx_valid(core_host_rx_valid),
+    .host_rx_data(core_host_rx_data),
     .host_rx_ready(core_host_rx_ready),
     .host_tx_valid(core_host_tx_valid),
     .host_tx_data(core_host_tx_data),
@@ -1001,7 +1043,7 @@ module nandseq #(
     .ch0_wp_n(core_ch0_wp_n),
     .ch0_dq_out(core_ch0_dq_out),
     .ch0_dq_oe(core_ch0_dq_oe),
-    .ch0_dq_in(ch0_dq_in),
+    .ch0_dq_in(core_ch0_dq_in),
     .ch0_rb_n(ch0_rb_n_in),
     .ch1_ce_n(core_ch1_ce_n),
     .ch1_cle(core_ch1_cle),
@@ -1011,9 +1053,9 @@ module nandseq #(
     .ch1_wp_n(core_ch1_wp_n),
     .ch1_dq_out(core_ch1_dq_out),
     .ch1_dq_oe(core_ch1_dq_oe),
-    .ch1_dq_in(ch1_dq_in),
+    .ch1_dq_in(core_ch1_dq_in),
     .ch1_rb_n(ch1_rb_n_in),
-    .slot_id(slot_id_in),
+    .slot_id(core_slot_id),
     .irq_n(core_irq_n),
     .mbist_request(mbist_request),
     .tap_reset(tap_reset),
