@@ -27,9 +27,9 @@ read_rtl -top nandseq -ignore_assertions {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # the scan placeholders drive nothing until the chains are stitched, and the test-mode selections
-# stay single multiplexers for case analysis
+# and the EXTEST isolation stay single cells for case analysis
 set_dont_touch [get_cells {u_scan_in* u_scan_out*}]
-set_dont_touch [get_cells {*u_test_select*}]
+set_dont_touch [get_cells {*u_test_select* *u_isolate*}]
 
 # nets that the constraints set by case analysis keep their names and their true polarity
 set_dont_touch [get_nets {extest bsr_capture u_core.u_mbist.g_collar[*].enable}]
