@@ -92,12 +92,14 @@ if {$nsq_mode eq "bscan"} {
   set_multicycle_path -setup 2 -from [get_clocks tck] -to $bscan_outputs
   set_multicycle_path -hold 1 -from [get_clocks tck] -to $bscan_outputs
 
-  # Pad inputs are sampled asynchronously to every clock of this chip: by the capture cells at
-  # least one and a half TCK periods after the driving chip's update, and by core registers whose
-  # values EXTEST never uses; each path from a pad keeps a bound of 8 ns and no hold check.
-  set_input_delay -clock tck 0.0 $bscan_inputs
-  set_max_delay 8.0 -ignore_clock_latency -from $bscan_inputs
-  set_false_path -hold -from $bscan_inputs
+  # The chip across the board drives these pads from its own update stage, at the falling edge
+  # in Update-DR, and the capture cells take them at the rising edge that leaves Capture-DR, by
+  # the same state order at least one and a half TCK periods later. The core takes them low
+  # under EXTEST.
+  set_input_delay {*}$tck_outside -clock_fall -max 20.0 $bscan_inputs
+  set_input_delay {*}$tck_outside -clock_fall -min 0.0 $bscan_inputs
+  set_multicycle_path -setup 2 -from $bscan_inputs -to [get_clocks tck]
+  set_multicycle_path -hold 1 -from $bscan_inputs -to [get_clocks tck]
 }
 
 # Crossings: every signal between clk, host_rx_clk and tck passes a two-flop synchronizer, a Gray
