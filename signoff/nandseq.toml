@@ -108,7 +108,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "other"
 modes = ["bscan"]
 from = ["host_tx_ready", "host_rx_valid", "host_rx_data", "slot_id", "ch0_rb_n", "ch1_rb_n", "ch0_dq", "ch1_dq"]
-reason = "under EXTEST and SAMPLE a capture cell takes its pad at Capture-DR, which the driving chip has held since its Update-DR at least one and a half TCK periods before; core registers take the same pins as in function, and EXTEST uses none of their values"
+reason = "under EXTEST and SAMPLE a capture cell takes its pad at Capture-DR, which the driving chip has held since its Update-DR at least one and a half TCK periods before; under SAMPLE core registers take the same pins as in function"
 
 [[crossing]]
 scheme = "other"
@@ -116,13 +116,6 @@ modes = ["bscan"]
 from = ["clk", "host_rx_clk", "rst_n", "host_rst_n", "u_core.u_ch0.u_io.*", "u_core.u_ch1.u_io.*", "u_core.u_config.irq_n", "u_core.u_host_rx.pad_ready", "u_core.u_host_tx.pad_data", "u_core.u_host_tx.pad_valid"]
 to = ["u_bsr.chain"]
 reason = "SAMPLE takes a snapshot of the core's pad drivers and of the clock and reset pins, which IEEE 1149.1 leaves untimed"
-
-[[crossing]]
-scheme = "other"
-modes = ["bscan"]
-from = ["u_bsr.g_cell[*].g_drive.latched"]
-to = ["u_core.u_ch0.u_io.dq_in_q", "u_core.u_ch1.u_io.dq_in_q"]
-reason = "under EXTEST the update stage drives the DQ pads, whose inputs loop back to the DQ input registers; EXTEST uses none of their values"
 
 [[crossing]]
 scheme = "other"
