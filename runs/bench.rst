@@ -105,3 +105,69 @@ by the testbench nor by an assertion. The figure of 57.38 MB/s lies above the ce
 queue depth other than 8 except the failed one at 5 (the synthesis record). Gate-level
 simulation was not run, and the test-mode multiplexers, the phase clamps and waits of 0, and an
 MBIST abort while waiting are not covered.
+
+RESET to every target at once
+-----------------------------
+
+The design review (row 31) left a RESET queued behind another target's busy poll open, and the
+testbench sent RESET to one target at a time to avoid it. Since 2c7aeac the sequencer presents
+a command that waits for R/B# at once, and the timing generator loads it into the output
+registers and strobes it only when R/B# is high. At the pins such a command shows as CE# and CLE
+set with WE# high and DQ released, until FFh goes out with the WE# fall.
+
+The testbench now sends RESET to all four chip enables of both channels together after every
+reset (9cb14e5), so every RESET after the first on a channel waits behind the busy poll of the
+one before. resets_all also queues RESET to targets 1 to 3 while target 0 programs on channel 0
+and erases on channel 1, and fails unless each channel held a RESET for R/B#. The pin check
+counts every command that waited with R/B# low and was then strobed as FFh (68555be), and every
+run prints the count. The flash model's existing check that FFh arrives only with R/B# high is
+unchanged, and no run reported it.
+
+The same testbench on the RTL before the preload (879307e) fails at the first reset of the
+targets, in powerup and in resets_all::
+
+   [26040.0] %Error: nsq_channel.sv:602: Assertion failed in nsq_tb.dut.u_core.u_ch0: 'assert' failed.
+   [23005.0] %Error: nsq_channel.sv:602: Assertion failed in nsq_tb.dut.u_core.u_ch0: 'assert' failed.
+
+With assertions switched off at run time (+verilator+noassert) the testbench's own check fails
+there as well::
+
+   ERROR 2180625.5 ns: RESET held for R/B# 0 and 0 times behind a busy target, at least once on each channel expected
+
+On the committed tree at 9cb14e5 all twelve runs pass. Every run that resets the targets holds
+three RESETs a channel, for at most 126 cycles, and resets_all holds 28 and 27, for up to 25,039
+cycles behind the erase. Wall times are Verilator's on two pinned cores of a shared machine and
+vary by about 10%.
+
+========== ================================ ===========
+Run        a1506f0 bench on 879307e RTL (s) 9cb14e5 (s)
+========== ================================ ===========
+workload   7.1                              7.9
+powerup    3.3                              3.1
+interleave 5.1                              5.0
+suspend    4.2                              3.5
+multiplane 1.9                              2.0
+errors     2.1                              2.1
+reset_core 0.9                              0.9
+reset_host 1.1                              1.1
+reset_tap  1.2                              1.2
+resets_all 4.3                              5.5
+mbist      1.8                              1.9
+bscan      0.1                              0.1
+total      33.1                             34.3
+========== ================================ ===========
+
+The A_BIST_EN rule stays outside the testbench, because the sign-off's bench may not reach
+inside the design and the rule lives at the SRAM pins. It was checked by hand instead, with an
+assertion bound into both SRAM wrappers in a build kept outside the repository. The assertion
+fails when the enable changes at a clock edge with A_MEN or A_BIST_MEN high at that edge or the
+next, and is disabled while ``rst_n`` is low, since a reset breaks the rule by design. All
+twelve runs of 9cb14e5 passed with it. In the mbist run each of the ten macros saw four rises
+and three falls of the enable (the fall inside the ``rst_n`` pulse is not counted), with at
+least four quiet edges before a change and two after it. Forcing bank 0's enable high on
+channel 0 during workload traffic on the same tree failed at once::
+
+   [753034.0] %Error: nsq_bist_rule.sv:17: Assertion failed in nsq_tb.dut.u_core.u_ch0.u_buf.u_bank0.u_bist_rule: BENCH FAIL A_BIST_EN rule at nsq_tb.dut.u_core.u_ch0.u_buf.u_bank0.u_bist_rule: men 1/0 bist_men 0/0 before/after
+
+Until the RTL carries that assertion, the rule is checked only by that hand run. The four-state
+simulator, the mutants and coverage were not run on this testbench.
