@@ -136,8 +136,9 @@ there as well::
 
 On the committed tree at 9cb14e5 all twelve runs pass. Every run that resets the targets holds
 three RESETs a channel, for at most 126 cycles, and resets_all holds 28 and 27, for up to 25,039
-cycles behind the erase. Wall times are Verilator's on two pinned cores of a shared machine and
-vary by about 10%.
+cycles behind the erase. The twelve runs pass again on 67b8caa, which adds the EXTEST isolation
+of the core's inputs, in 30.9 s. Wall times are Verilator's on two pinned cores of a shared
+machine and vary by about 10%.
 
 ========== ================================ ===========
 Run        a1506f0 bench on 879307e RTL (s) 9cb14e5 (s)
