@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 cases through it and recomputing its budgets. Each row gives a failing case that the review
 showed, its severity, the fix now in the specification, and the test or run that covers it.
 Rows 16 to 21 come from a second review of the revised plan, on the same terms, rows 22
-to 25 from the first layout and bench runs, and rows 26 to 32 from the later synthesis, layout
+to 25 from the first layout and bench runs, and rows 26 to 33 from the later synthesis, layout
 and bench runs, all of which changed the plan.
 
 .. list-table::
@@ -256,17 +256,26 @@ and bench runs, all of which changed the plan.
        the output registers until R/B# rises, so no command follows the status byte for the
        whole wait and the poll-loop assertion of six cycles fails.
      - medium
-     - Open: either FFh is loaded early and held until R/B# rises, or a waiting RESET does not
-       take the bus from a busy poll. The testbench sends RESET to one target at a time.
-     - testbench resets after every reset, one target at a time; a variant with RESET to all
-       targets at once fails the assertion
+     - A command that waits for R/B# is loaded into the output registers at once and strobed
+       once R/B# is high.
+     - testbench resets to every target at once, and RESETs behind a busy program and erase,
+       with the poll-loop assertion on
    * - 32
      - Chain 0 shifts on ``host_rx_clk`` through ``ch0_dq[0]`` and ``ch0_dq[4]``, which are timed
        on ``clk``. Synthesis shares the test-mode pad selection with the functional drive, so
        case analysis on ``test_mode`` leaves those paths, and sign-off timed them as crossings
        at -10.95 ns (func) and -24.4 ns (shift).
      - medium
-     - Outside shift the scan multiplexers' outputs are held at 0, and in shift the DQ input
-       registers of both pads have no D check. The shift miss of -19.1 ns from the DQ output
-       register to ``ch0_dq[4]`` stays open.
-     - sign-off timing in every mode
+     - The test-mode DQ output selection and the reset synchronizers' bypass are kit
+       multiplexer cells, so that case analysis cuts the unused input. Outside shift the scan
+       multiplexers' outputs are held at 0, and in shift the DQ input registers of both pads
+       have no D check.
+     - sign-off timing and crossings in every mode
+   * - 33
+     - Under EXTEST the host receive, DQ and ``slot_id`` pads are driven from other chips on TCK
+       timing, and the core's registers took them as crossings from ``tck`` whose bound of
+       8 ns cannot hold with the board's 20 ns outside delay.
+     - medium
+     - The core sees those inputs low under EXTEST, behind kit gates, and the capture cells
+       have the 1.5 TCK periods of the Update-DR to Capture-DR order.
+     - sign-off timing, constraint and crossing checks in bscan; testbench boundary-scan run

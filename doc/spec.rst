@@ -150,8 +150,9 @@ A LUN that is unknown may still be busy with an operation from before the reset.
 operation that the scheduler starts on an unknown LUN therefore begins with a 78h poll until the
 LUN is ready, and only then issues its own commands. RESET is the exception: it starts at its own
 entry without the poll, because ONFI wants FFh as the first command after power-on, and a 78h
-may meet a LUN still in its power-on initialization. It sends FFh once the channel's R/B# pin is
-high. A tag that was issued before a reset is never completed after it.
+may meet a LUN still in its power-on initialization. Its FFh is loaded into the output registers
+at once and strobed once the channel's R/B# pin is high, so that a RESET behind another target's
+busy poll keeps the poll loop. A tag that was issued before a reset is never completed after it.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -848,10 +849,13 @@ EXTEST                                                         stage changes at 
                                                                Capture-DR come before the next
                                                                capture, in this chip and across
                                                                the board
-pad inputs under EXTEST         8 ns, no hold (bscan)          capture cells sample at least 1.5
-                                                               TCK periods after the driving
-                                                               chip's update, and core registers
-                                                               are unused under EXTEST
+pad inputs under EXTEST,        setup 2, hold 1 (bscan), with  the same state order: the driving
+launched at TCK's fall          20 ns outside                  chip updates at the fall in
+                                                               Update-DR, and the capture cells
+                                                               take the pads at the rise that
+                                                               leaves Capture-DR, at least 1.5
+                                                               TCK periods later. The core sees
+                                                               these inputs low under EXTEST
 between ``clk``,                8 ns, no hold (every mode)     every crossing passes ``nsq_sync``,
 ``host_rx_clk`` and ``tck``                                    a Gray pointer or data held under a
                                                                synchronized request
@@ -870,10 +874,7 @@ their DQ input registers                                       these pads are ch
 scan multiplexer outputs        held at 0 (every mode but      with ``scan_en`` at 0 the flops
 (``u_scan_in*``,                shift)                         ignore SCD, and with ``test_mode``
 ``u_scan_out*``)                                               at 0 the DQ pads ignore the scan
-                                                               outputs. Synthesis shares the
-                                                               selection's terms with the drive,
-                                                               so the paths do not fall away by
-                                                               themselves
+                                                               outputs
 =============================== ============================== ====================================
 
 The modes are set by case analysis: ``test_mode`` and ``scan_en`` at 1 in shift and 0 otherwise,
@@ -896,7 +897,12 @@ first stage of a synchronizer. Shift runs at 20 MHz on ``clk`` and ``host_rx_clk
 The boundary register has a cell at every signal pad except ``tck``, ``tms``, ``tdi``, ``tdo``
 and ``trst_n``: 67 pads and 85 cells. Each DQ bit has an input and an output cell, each DQ byte
 one control cell, and the clock inputs observe-only cells. EXTEST drives the output pads and DQ
-enables from the update stage. Inputs always reach the core from the pad. ``tdo`` changes at the
+enables from the update stage. Under EXTEST the core sees its data inputs (host receive,
+DQ and ``slot_id``) low, while the input cells still sense the pads, so that values that the board
+test drives on TCK timing never reach the core's registers. The clock, reset, R/B# and
+``host_tx_ready`` inputs always reach the core. The isolation gates, the test-mode DQ output
+selection and the reset synchronizers' test-mode bypass are kit cells instantiated in the RTL, so
+that case analysis on ``extest`` and ``test_mode`` cuts the unused input. ``tdo`` changes at the
 falling edge of TCK and is driven only in Shift-IR and Shift-DR. The cell list is in the
 interface specification.
 
