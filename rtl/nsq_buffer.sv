@@ -676,6 +676,14 @@ module nsq_buffer (
 
     assign bank_din[b] = select_fw ? fw_data : hw_data;
 
+    property bist_enable_quiet;
+      @(posedge clk) disable iff (!rst_n)
+        $changed(bist_en) |-> ~$past(bank_men[b]) & ~$past(bist_men & bist_sel[b])
+          & ~bank_men[b] & ~(bist_men & bist_sel[b]);
+    endproperty
+
+    assert property (bist_enable_quiet);
+
     always_comb begin
       if (select_fw) begin
         bank_addr[b] = fw_word[10:2];

@@ -512,6 +512,14 @@ module nsq_sequencer (
 
   assign bist_dout = ir;
 
+  // the BIST enable moves only with both memory enables low at the edges around the change
+  property bist_enable_quiet;
+    @(posedge clk) disable iff (!rst_n)
+      $changed(bist_en) |-> ~$past(mem_men) & ~$past(bist_men) & ~mem_men & ~bist_men;
+  endproperty
+
+  assert property (bist_enable_quiet);
+
   // the queue registers the running descriptor, so its slot must settle a cycle before use
   property descriptor_settled;
     @(posedge clk) disable iff (!rst_n) (state == S_EXEC) |-> $stable(cur_slot);
