@@ -92,8 +92,8 @@ and bench runs, all of which changed the plan.
      - A run starts only with both channels idle. The request invalidates the microcode, and
        descriptors complete with 0x03 until a committed load. A_BIST_EN changes only with both
        enables low a cycle before and after.
-     - MBIST run with descriptors before, during and after; ``trst_n`` and ``rst_n`` in mid-run.
-       The A_BIST_EN rule has no assertion yet and is unchecked
+     - MBIST run with descriptors before, during and after; ``trst_n`` and ``rst_n`` in mid-run;
+       RTL assertions of the A_BIST_EN rule in every run
    * - 10
      - IR drop checked at the lighter load. The 1.6% limit is 2% at 1.25 times the MBIST load,
        but the default workload is the 35 mW traffic run, where 1.6% means 4% at the required

@@ -320,8 +320,8 @@ The BIST enable of every macro comes from a ``clk`` register in ``nsq_mbist`` th
 while the functional and BIST memory enables are low in the cycle before and the cycle after.
 An asynchronous reset in the middle of an access breaks that rule, and the contents are then
 undefined. For that reason every ``rst_n`` invalidates the microcode, and buffer contents are
-never relied on across a reset. No assertion covers the rule yet, and the testbench cannot see
-the SRAM pins, so the rule is unchecked.
+never relied on across a reset. Assertions in ``nsq_sequencer`` and ``nsq_buffer`` check the rule
+at every macro outside reset.
 
 Flash timing
 ------------
