@@ -116,6 +116,9 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_STAGES = 4
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 
+# the two TDO registers take tck from the pad through one inverter of their own
+export TDO_CLOCK_CELL = sg13g2_inv_4
+
 # constraints are read again behind the tree, and repair keeps hold margin for the SRAMs
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NSQ_ROOT)/flow/cts_post.tcl

@@ -24,6 +24,46 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "clock inverters: $moved moved beside their registers"
 
+# TDO has 3.5 ns of its half period for the tck pad, the tree, clock-to-output and its own pad,
+# which alone takes over 4 ns into the board, so its two registers skip the tree: one inverter
+# beside them, fed from the tck pad
+set tck_net [[[$block findInst u_pad_tck] findITerm p2c] getNet]
+set tdo_master [[ord::get_db] findMaster $::env(TDO_CLOCK_CELL)]
+set tdo_inverter [odb::dbInst_create $block $tdo_master tdo_clock_inv]
+set tdo_net [odb::dbNet_create $block tdo_clock]
+$tdo_net setSigType CLOCK
+[$tdo_inverter findITerm A] connect $tck_net
+[$tdo_inverter findITerm Y] connect $tdo_net
+set tdo_x 0
+set tdo_y 0
+set tdo_registers [get_cells {u_tap.tdo_data* u_tap.tdo_enable*}]
+foreach cell $tdo_registers {
+  set register [$block findInst [get_name $cell]]
+  set clock_pin [$register findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tdo_net
+  lassign [$register getLocation] x y
+  incr tdo_x $x
+  incr tdo_y $y
+  # the tree's inverter copy of this register drives nothing now
+  set driver [$old_net getFirstOutput]
+  if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+set count [llength $tdo_registers]
+$tdo_inverter setLocation [expr {$tdo_x / $count}] [expr {$tdo_y / $count}]
+$tdo_inverter setPlacementStatus PLACED
+set region [[$block findInst [get_name [lindex $tdo_registers 0]]] getRegion]
+if {$region ne "NULL"} {
+  $region addInst $tdo_inverter
+}
+global_connect
+detailed_placement
+utl::info FLW 942 "tdo clock: $count registers on [$tdo_master getName] from the tck pad"
+
 # port budgets follow the tree: read the constraints again with the tree in place, then repair
 set ::clock_tree_built 1
 source $::env(NSQ_FLOW_SDC)
