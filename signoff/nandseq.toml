@@ -4,10 +4,13 @@ design = "design.json"
 # over 200,000 instances with decap and fill: every tool gets six times its time-out
 patience = 6
 
-# the power run: the MBIST run is the heavier load, and -D names the workload run instead
+# the power run is MBIST on all ten SRAMs over its own window, the heavier of the two loads
+# the sustained workload instead: -D load=test=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns
 [vars]
 load = "test=mbist"
 power_mode = "mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"
 
 [files]
 synth = "build/nandseq/synth/nandseq.v"
@@ -93,6 +96,8 @@ reason = "the board load of 10 pF exceeds the pad cells' max_capacitance, which 
 [power]
 workload = "$load"
 mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # IHP's extra rules run as at a release, since the die holds far over 10,000 cells
 [decks]
