@@ -89,7 +89,9 @@ def main():
                    db.Vector(0, round(2.5 / dbu)), db.Point(0, 0))
 
     # Metal1 to Metal5: 2 um squares where they fit, 1 um squares in what is left, 0.6 um from all
-    # metal and from each other, over the standard cells and never into macros or pads
+    # metal and from each other, over the standard cells and never into macros or pads. Each piece
+    # of free room gets its own grid origin, because one chip-wide grid left most of the narrow
+    # room between routed wires empty and the core's centre window short of its 25%.
     blocks = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
@@ -119,7 +121,7 @@ def main():
             footprint = square.bbox().enlarged(half, half)
             step = footprint.width()
             room.fill(top, square.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step),
-                      db.Point(0, 0), left)
+                      None, left)
             room, left = left, db.Region()
         metal_added[number] = db.Region(top.begin_shapes_rec(layout.layer(number, 22))).area() * dbu * dbu
     print("metal fill: " + ", ".join(f"layer {number} {area:.0f} um2" for number, area in metal_added.items()))
