@@ -101,10 +101,65 @@ GatPoly                         0.012 mm2, 15.6% over the
                                 chip
 =============================== ==========================
 
-The density rules on the GDS of the fourth way had not reported when this record was written.
-
 .. image:: ../doc/images/routed.png
    :width: 50%
+
+Density
+-------
+
+The kit's density deck (``run_drc.py --density_only``, 8 threads, 12 minutes) passed every rule
+over the whole chip on the GDS of the fourth way and left one window below its minimum::
+
+   M2Fil.h  window_bbox_um    : (800.000,800.000) - (1600.000,1600.000)
+            layer_area_um2    : 153052.902
+            ratio_percent     : 23.915
+            area_gap_um2      : 6947.098
+
+This is the centre window of the core. It holds no SRAM, so no macro keep-out and no macro metal
+sets its figure. It holds standard cells under the densest routing, whose Metal2 covers 8.0% of
+the window in about 157,000 pieces, mostly short vertical wires, and the fill added 15.9%.
+Metal3 (25.1%) and Metal4 (26.2%) stood only just above the limit in the same window. Room was
+not the limit, since 50.6% of the window lay 0.6 um or more from every Metal2 shape and 38.5%
+could take a 2 um square. The fill placed its squares on one grid from the chip's origin,
+so a square went into a gap between wires only where the grid happened to line up with it, and
+a gap had to be up to twice the 2.6 um pitch wide to be sure of a column of squares.
+
+With the routed 8.0%, the window needs at least 17.0% of fill (109,000 um2). Commit 4422c1a lets
+each separate piece of free room take its own grid origin, with the squares, the 0.6 um spacing and
+every keep-out as before, so the fill rules and the open areas see the same pattern. On the centre
+window alone this gave 20.1% of fill, against 18.5% from taking the spacing to metal down to the
+rule's 0.42 um and 17.3% from four shifted passes of the one grid. The per-piece origin was kept
+because it gains the most without a smaller margin. All 2,040,000 metal fill squares still lie on
+the 5 nm grid. The 800 um windows below were measured on the deck's grid of 36 windows by a KLayout
+script of the build folder, which gave 23.91% for the marked window.
+
+=============================== ======================== ========================
+Figure                          Fourth way               Per-piece origin
+=============================== ======================== ========================
+density deck markers            1 (M2Fil.h)              0
+lowest window, Metal2           23.91% (centre)          28.06% (centre)
+lowest window, Metal3           25.14% (centre)          28.07% (centre)
+lowest window, Metal4           26.17% (centre)          31.67% (centre)
+lowest window, Metal5           28.58%                   31.62%
+highest window, Metal2 to 5     61.96%                   62.23% (limit 75%)
+whole chip, Activ               36.36%                   36.36%
+whole chip, GatPoly             15.50%                   15.50%
+whole chip, Metal1              38.46%                   39.40%
+whole chip, Metal2              36.91%                   37.98%
+whole chip, Metal3              52.52%                   53.30%
+whole chip, Metal4              52.97%                   54.29%
+whole chip, Metal5              50.92%                   51.83%
+fill added, Metal1 to Metal5    0.55, 1.40, 1.36, 1.38   0.62, 1.48, 1.42, 1.47
+                                and 1.53 mm2             and 1.60 mm2
+fill script, one core           8 min 30 s               6 min 4 s
+density deck                    12 min 17 s, 8 threads   12 min 12 s, 4 threads
+=============================== ======================== ========================
+
+The chip-wide figures are the deck's table, whose limits are 35% to 60% on Metal1 to Metal5, 35%
+to 55% on Activ and at least 15% on GatPoly. The kit's fill rule tables (metalnfiller,
+gatpolyfiller and activfiller, 4 threads, 4 minutes 24 seconds) passed with no marker on the new
+GDS, so no fill square comes within 0.42 um of signal metal (MFil.c) or is wider than 5 um
+(MFil.a2). Activ and GatPoly fill did not change, and they pass with 1.4 and 0.5 points to spare.
 
 Failed and unchecked
 --------------------
@@ -116,4 +171,6 @@ design, needs hold repair on the host receive inputs and makes ``tdo`` miss by 3
 sign-off timing with those constraints is recorded here. The shift and bscan misses and the capacitance fail are open,
 and the flow notes suggest moving the test-mode pad selection behind a kept multiplexer cell, so
 that case analysis can prune it. Full DRC, LVS, IR drop and the rest of the sign-off were not run
-on this layout, and no proof of the routed netlist against the RTL is recorded.
+on this layout, and no proof of the routed netlist against the RTL is recorded. The density and
+fill rule decks ran on a GDS filled from the same TopMetal-filled layout in a separate build
+folder, not through ``make gds``, and the main DRC and LVS decks were not run on it.
