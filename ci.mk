@@ -6,9 +6,9 @@ CI_CORES ?= 8
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
-# lock, design description, testbench and mutants on the RTL
+# lock, design description, testbench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/nandseq.toml --only lock,design,bench,mutants --out build/ci/function -j $(CI_CORES)
+	signoff run signoff/nandseq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 
 # every mode's constraints on the placed design
 ci-early: $(NSQ_BUILD)/3_place.def
