@@ -203,6 +203,15 @@ folder.
      - -
      - front end 0, Pad.fR only, density stopped
      - -
+   * - power at both loads (`power`_)
+     - abaf781, layout of 04ee799
+     - power and static drop, MBIST heavier (0.41% on VDD)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - host_rx_ready (`host link`_)
      - 941f39f
      - constraint checks, every mode
@@ -262,6 +271,7 @@ Records
 .. _equivalence: equivalence.rst
 .. _final layout: final_layout.rst
 .. _whole sign-off: signoff_full.rst
+.. _power: power.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -273,3 +283,4 @@ Records
 * `equivalence`_: the placed netlist against the RTL
 * `final layout`_: the routed, repaired and filled layout and its sign-off timing
 * `whole sign-off`_: the first whole sign-off run and the fixes that followed
+* `power`_: power and drop of the workload and of MBIST over their own windows
