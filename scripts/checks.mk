@@ -47,10 +47,11 @@ export SPARE_PREFIX ?= spare_
 export SPARE_DISTANCE = 250
 export SPARE_SHARE = 2.0
 export DECAP_SHARE = 50
+export FANOUT_LIMIT = 8
 
-.PHONY: checks check-scan check-reset check-clock check-spare check-decap check-cases
+.PHONY: checks check-scan check-reset check-clock check-spare check-decap check-electrical check-cases
 
-checks: check-scan check-reset check-clock check-spare check-decap
+checks: check-scan check-reset check-clock check-spare check-decap check-electrical
 
 # a layout check: the script's exit code and its PASS line both count
 layout_check = $(CHECK_PNR) scripts/$(1).tcl > $(CHECK_BUILD)/$(1).log 2>&1; code=$$?; \
@@ -82,6 +83,9 @@ check-spare: | $(CHECK_BUILD)
 
 check-decap: | $(CHECK_BUILD)
 	@$(call layout_check,decap_share)
+
+check-electrical: | $(CHECK_BUILD)
+	@$(call layout_check,check_electrical)
 
 # every check seen to fail on a bad input, and for the reason given
 CASE_BUILD = $(CHECK_BUILD)/cases
@@ -136,3 +140,4 @@ case-decap:
 	DESIGN_DB=$(CASE_PLACED) CASE_DB=$(CASE_BUILD)/decap_thin.odb KEEP=0.4 \
 	  $(CHECK_PNR) tests/cases/decap_fill.tcl > $(CASE_BUILD)/decap_thin_make.log 2>&1
 	@$(call expect_fail,check-decap,decap_thin,CHECK_DB=$(CASE_BUILD)/decap_thin.odb,of the free row space)
+
