@@ -91,13 +91,14 @@ check-electrical: | $(CHECK_BUILD)
 CASE_BUILD = $(CHECK_BUILD)/cases
 CASE_PLACED ?= $(CHECK_RESULTS)/3_place.odb
 CASE_CLOCKED ?= $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final,$(CHECK_RESULTS)/$(stage).odb)))
+CASE_ROUTED ?= $(lastword $(wildcard $(foreach stage,5_route 6_final,$(CHECK_RESULTS)/$(stage).odb)))
 expect_fail = $(MAKE) --no-print-directory -f scripts/checks.mk $(1) CHECK_BUILD=$(CASE_BUILD)/$(2) $(3) \
   > $(CASE_BUILD)/$(2).log 2>&1 && { cat $(CASE_BUILD)/$(2).log; echo "FAIL case $(2): the check passed"; exit 1; }; \
   grep -q '^FAIL' $(CASE_BUILD)/$(2).log && grep -q '$(4)' $(CASE_BUILD)/$(2).log || { cat $(CASE_BUILD)/$(2).log; \
   echo "FAIL case $(2): the check failed for another reason"; exit 1; }; \
   grep -h -e '^FAIL' -e '$(4)' $(CASE_BUILD)/$(2).log | sort -u | sed 's/^/  /'; echo "PASS case $(2): seen to fail"
 
-CASE_TARGETS = case-scan-cut case-scan-hold case-scan-swap case-reset case-clock case-spare case-decap
+CASE_TARGETS = case-scan-cut case-scan-hold case-scan-swap case-reset case-clock case-spare case-decap case-electrical
 .PHONY: $(CASE_TARGETS)
 check-cases: $(CASE_TARGETS)
 
@@ -141,3 +142,9 @@ case-decap:
 	  $(CHECK_PNR) tests/cases/decap_fill.tcl > $(CASE_BUILD)/decap_thin_make.log 2>&1
 	@$(call expect_fail,check-decap,decap_thin,CHECK_DB=$(CASE_BUILD)/decap_thin.odb,of the free row space)
 
+case-electrical:
+	mkdir -p $(CASE_BUILD)
+	@DESIGN_DB=$(CASE_ROUTED) CASE_DB=$(CASE_BUILD)/fanout_load.odb $(CHECK_PNR) tests/cases/fanout_load.tcl \
+	  > $(CASE_BUILD)/fanout_load_make.log 2>&1 || (tail -3 $(CASE_BUILD)/fanout_load_make.log; \
+	  echo "FAIL case fanout_load: no routed database ('$(CASE_ROUTED)')"; exit 1)
+	@$(call expect_fail,check-electrical,fanout_load,CHECK_DB=$(CASE_BUILD)/fanout_load.odb,max fanout u_pad_rst_n/p2c)
