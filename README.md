@@ -51,7 +51,9 @@ runs/ holds the table of runs and a record of each one that decided something.
 | No unknown control output after reset | none | pass | met | checks |
 
 The electrical check fails on the inout pads' board driver, a fault of the check that
-`signoff/pending` explains. The raw `rst_n` still reaches two core registers outside a reset
+`signoff/pending` explains. The own script `make check-electrical` stands in for it, holding every
+other pin to its slew, capacitance and fanout limits and each DQ pad's load to the pad's delay
+tables, and it fails as well, since those tables end at the board's 10 pF. The raw `rst_n` still reaches two core registers outside a reset
 synchronizer. A clean `make gds` stops in the setup ECO, where the router's repair crashes, so
 the layout behind `full` is the one built before the port budgets moved to the pin edge.
 Gate-level simulation failed in `full` on a testbench fault that commit b25c8bb corrects. The
