@@ -172,3 +172,95 @@ channel 0 during workload traffic on the same tree failed at once::
 
 Until the RTL carries that assertion, the rule is checked only by that hand run. The four-state
 simulator, the mutants and coverage were not run on this testbench.
+
+Test mode and the surviving mutants
+-----------------------------------
+
+The sign-off's mutants step on the current RTL caught 25 of the 30 mutants of its main draw,
+one short of the bar of 26. The five survivors were:
+
+====== ================================================================== ===================
+Mutant Change                                                             Now
+====== ================================================================== ===================
+4      bit 3 of the encoder's header byte counter stuck at 0              survives, no effect
+19     second stage of the host-up synchronizer at the encoder not reset  survives, no effect
+20     test-mode input of the TAP's reset selection stuck at 0            caught by reset_tap
+21     A_REN of channel 0's bank 0 stuck at 1                             survives, no effect
+30     read enable of channel 0's BIST collar stuck at 1                  survives, no effect
+====== ================================================================== ===================
+
+Mutant 20 holds the TAP in reset whenever ``test_mode`` is high, and no run raised
+``test_mode``. reset_tap now raises it with ``scan_en`` low on the idle bus after power-up
+(2b22c13). Both channels must release DQ[3:0] and drive DQ[7:4], the scan inputs and outputs.
+The testbench then loads BYPASS and holds ``trst_n`` low for four TCK periods with TMS low, so
+that only ``trst_n`` can bring IDCODE back, and releases it half a cycle before a rising edge.
+The reset now reaches the TAP without its synchronizer, so the TAP must hear TMS from that
+first edge, and the testbench's TAP model walks an empty DR scan from it before reading
+IDCODE. After ``test_mode`` falls all eight DQ bits must be released again, and the run goes on
+with its traffic and TAP resets as before. bscan now ends with ``rst_n`` and ``host_rst_n``
+pulsed in test mode (1eda180). IRQ_ENABLE, written to 0 before the pulse, must read 0x38 after
+it, and the link must come up. The bus rules are not judged while ``test_mode`` is high,
+because the final netlist's scan outputs carry chain flops that may toggle.
+
+The mutated design of the mutants step, rebuilt with the new testbench, fails reset_tap on
+mutant 20 and passes every run with no mutant::
+
+   ERROR 54475.5 ns: IDCODE ffffffff in test mode, after a release with TMS low from the first TCK edge
+
+Each new check also failed on a changed copy of the RTL outside the repository:
+
+=========================================== ========== ==================================================================
+Change                                      Run        First failing line
+=========================================== ========== ==================================================================
+ch0 DQ[4] enable without ``test_mode``      reset_tap  ch0 DQ bits released 00011111 in test mode, 00001111 expected
+                                            bscan      ch0 DQ bits released 00011111 in test mode after its reset, ...
+test-mode input of every reset selection    reset_tap  IDCODE 00000000 in test mode, after a release with TMS low ...
+tied to 1                                   bscan      IRQ_ENABLE after a reset in test mode: register 03 is 00000000,
+                                                       00000038 expected (after host_rx_ready stays high as a reset
+                                                       asserts)
+select of every reset selection tied to 0   reset_tap  tdo driven in TAP state IDLE
+=========================================== ========== ==================================================================
+
+bscan passes with the select tied to 0, since it does not time the release.
+
+The other four survivors change no output, and each passed all twelve runs of the new
+testbench. Mutant 4 sits on a counter that loads 8 for every packet of eight header and payload
+bytes (COMPLETION, DATA_REQ, REG_DATA) and 4 for a READ_DATA header, whose payload another
+counter streams. With bit 3 stuck, the load of 8 reads as 0, which is not the end value of 1,
+and the next decrement wraps to 15, which reads as 7. The counter then runs from 7 to 1, so the
+packet still has eight bytes. Every run sends such packets and checks them byte by byte.
+Mutant 19 removes the reset of the second stage only. The first stage keeps its reset and is 0
+during a link reset, so the second stage is 0 from the first ``clk`` edge of the reset, while the
+encoder that it feeds is held in the same reset. The specification requires the clocks to run
+during a reset of at least 200 ns (Resets, Minimum reset length), which is 23 ``clk`` cycles.
+Mutants 21 and 30 add a read to every write, which the SRAM passes through to A_DOUT. Every
+read's word is taken from the output register exactly two edges after the read, by the word
+FIFOs on both sides of the buffer and by the MBIST compare, and the write that follows it
+reaches that register one edge later. They are reads that no output uses. With mutant 20
+caught the draw reaches 26 of 30, exactly the bar. A margin needs the four mutants above to be
+replaced by the mutants step, which no test can bring about.
+
+All twelve runs pass on the committed tree, built from a clean export on two pinned cores:
+
+========== ============= =============
+Run        20496f2 (s)   1eda180 (s)
+========== ============= =============
+workload   6.7           6.7
+powerup    2.8           2.8
+interleave 4.6           4.5
+suspend    3.4           3.2
+multiplane 1.7           1.8
+errors     1.8           1.8
+reset_core 0.8           0.8
+reset_host 1.0           1.0
+reset_tap  1.1           1.1
+resets_all 4.9           4.8
+mbist      1.7           1.7
+bscan      0.1           0.1
+total      30.6          30.3
+========== ============= =============
+
+Only single mutants were run, not the whole mutants step, and its control draw was not run
+again. Coverage and the netlist simulations were not run on this testbench. Test mode is
+exercised with ``scan_en`` low only, and the values on the scan outputs are not checked, since
+the RTL ties them to 0 until the scan chains are stitched.
