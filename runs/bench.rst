@@ -203,23 +203,28 @@ it, and the link must come up. The bus rules are not judged while ``test_mode`` 
 because the final netlist's scan outputs carry chain flops that may toggle.
 
 The mutated design of the mutants step, rebuilt with the new testbench, fails reset_tap on
-mutant 20 and passes every run with no mutant::
+mutant 20 and passes reset_tap and bscan with no mutant::
 
    ERROR 54475.5 ns: IDCODE ffffffff in test mode, after a release with TMS low from the first TCK edge
 
-Each new check also failed on a changed copy of the RTL outside the repository:
+Each new check also failed on a changed copy of the RTL outside the repository. The copies drop
+``test_mode`` from the enable of channel 0's DQ[4], tie the test input of every reset selection to
+1 (no reset acts in test mode), or tie its select to 0 (the synchronizer stays in use):
 
-=========================================== ========== ==================================================================
-Change                                      Run        First failing line
-=========================================== ========== ==================================================================
-ch0 DQ[4] enable without ``test_mode``      reset_tap  ch0 DQ bits released 00011111 in test mode, 00001111 expected
-                                            bscan      ch0 DQ bits released 00011111 in test mode after its reset, ...
-test-mode input of every reset selection    reset_tap  IDCODE 00000000 in test mode, after a release with TMS low ...
-tied to 1                                   bscan      IRQ_ENABLE after a reset in test mode: register 03 is 00000000,
-                                                       00000038 expected (after host_rx_ready stays high as a reset
-                                                       asserts)
-select of every reset selection tied to 0   reset_tap  tdo driven in TAP state IDLE
-=========================================== ========== ==================================================================
+==================== ========== ========================================================
+Change               Run        First failing line
+==================== ========== ========================================================
+DQ[4] enable         reset_tap  ch0 DQ bits released 00011111 in test mode, 00001111
+                                expected
+DQ[4] enable         bscan      ch0 DQ bits released 00011111 in test mode after its
+                                reset, 00001111 expected
+test input at 1      reset_tap  IDCODE 00000000 in test mode, after a release with TMS
+                                low from the first TCK edge
+test input at 1      bscan      host_rx_ready stays high as a reset asserts, then
+                                IRQ_ENABLE after a reset in test mode: register 03 is
+                                00000000, 00000038 expected
+select at 0          reset_tap  tdo driven in TAP state IDLE
+==================== ========== ========================================================
 
 bscan passes with the select tied to 0, since it does not time the release.
 
