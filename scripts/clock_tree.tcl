@@ -106,7 +106,7 @@ proc check {} {
   }
   if {$routed} {
     define_process_corner -ext_model_index 0 X
-    if {[catch {extract_parasitics -ext_model_file [setting CHECK_RCX ""]} message]} {
+    if {[catch {extract_parasitics -for_timing -ext_model_file [setting CHECK_RCX ""]} message]} {
       fail "no parasitics extracted from the routing of $database ($message)"
     }
     set parasitics "extracted from the routing"
