@@ -15,6 +15,7 @@ BUILD ?= build/nandseq
 export NSQ_BUILD := $(abspath $(BUILD))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 THREADS ?= 8
+PYTHON_EXE ?= python3
 CPUS ?= 0-7
 
 FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,7 +44,7 @@ KIT_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
-.PHONY: all synth floorplan place cts grt route finish eco gds handoff density signoff check layout-check early ci clean FORCE
+.PHONY: all synth floorplan place cts grt route finish eco gds picture handoff density signoff check layout-check early ci clean FORCE
 all: place
 
 # synthesis
@@ -130,6 +131,12 @@ $(NSQ_BUILD)/nandseq.gds: $(NSQ_BUILD)/gds/topmetal_fill.gds scripts/fill_chip.p
 	taskset -c $(CPUS) python3 scripts/fill_chip.py --input $< --output $@ > $(NSQ_BUILD)/gds/fill_chip.log 2>&1 \
 	  || (tail -5 $(NSQ_BUILD)/gds/fill_chip.log; exit 1)
 	cat $(NSQ_BUILD)/gds/fill_chip.log
+
+# picture of the routed chip with its seal ring, before fill; doc/images/routed.png is a copy
+picture: $(NSQ_BUILD)/routed.png
+$(NSQ_BUILD)/routed.png: $(ECO_RESULTS)/6_final.gds scripts/layout_picture.py
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --layout $< \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --output $@ --width 1200
 
 # hand-off views: the sealed GDS, the final netlist and its parasitics, the constraints by mode,
 # the abstract LEF and one timing view per corner, each corner in a session of its own so that
