@@ -348,7 +348,8 @@ JTAG
 The TAP follows IEEE 1149.1. TMS and TDI are sampled at the rising edge of TCK, TDO changes at the
 falling edge and is driven only in Shift-IR and Shift-DR, and ``trst_n`` resets the TAP
 asynchronously. The reset is released through two TCK stages, so after ``trst_n`` rises the TAP
-stays in Test-Logic-Reset for two rising edges of TCK and follows TMS from the third. The
+stays in Test-Logic-Reset for two rising edges of TCK and follows TMS from the third. In test
+mode the synchronizer is bypassed, and the TAP follows TMS from the first rising edge. The
 instruction register has four bits and captures 0001.
 
 ============= ====== ================ ========================================================
@@ -564,7 +565,8 @@ MBIST requested in mid-traffic      Microcode of both channels invalid at once, 
 ``trst_n`` or ``rst_n`` during a    The run stops, done stays 0, SRAM contents are undefined, and the
 run                                 microcode stays invalid until a committed load.
 EXTEST while the core runs          The output pads follow the boundary register, and the core keeps
-                                    running on the pad inputs without knowing. Transfers in flight on the
+                                    running with its host receive, DQ and ``slot_id`` inputs held low,
+                                    while the input cells sense the pads. Transfers in flight on the
                                     flash and host pins are lost. ``rst_n`` must be applied after EXTEST
                                     before functional use. SAMPLE/PRELOAD does not disturb the core.
 ``rst_n`` in mid-traffic            As Resets in the specification: every tag issued before gets no
