@@ -725,7 +725,9 @@ cells. Decap fills at least half of the free row space after repair, inserted be
 routing, where the free space is the row area less every placed core cell other than decap and
 fill. The fill after routing holds plain fill cells only, because decap cells used as fill break
 the Metal1 rule M1.b. The GDS gets the kit's fill on TopMetal1 and TopMetal2 only. Metal1 to
-Metal5 get the project's own fill, squares 0.6 um from all metal and from each other, and Activ
+Metal5 get the project's own fill, squares 0.6 um from all metal and from each other, each piece
+of free room on a grid of its own, since one grid over the chip left the core's centre Metal2
+window below 25% between the router's short wires. Activ
 and GatPoly get fill outside every cell outline, all 3 um off the seal ring. The kit's metal fill
 keeps its squares 1.5 to 2 um apart, which left the core's 800 um windows at 23.2% to 23.6%
 against 25%, and it adds no Activ, which stood at 32.0% against 35%.
