@@ -6,7 +6,7 @@ here, with the record that gives its cause, fix and report lines. Figures at syn
 placement rest on estimated parasitics (marked est.). Figures after routing are marked as
 extracted only where the run extracted them. A dash means that the run did not measure the
 figure or that no record of it was kept. WNS and TNS are setup slack at the slow corner unless the
-record says otherwise, over all clock groups unless the entry names one. The DRC column gives the router's violations, except for the whole sign-off run, the only one
+record says otherwise, over all clock groups unless the entry names one. The DRC column gives the router's violations, except for the two whole sign-off runs, the only ones
 that ran the kit's DRC decks. The tools behind each step are named in the tools
 folder.
 
@@ -203,6 +203,15 @@ folder.
      - -
      - front end 0, Pad.fR only, density stopped
      - -
+   * - second whole sign-off (`second whole sign-off`_)
+     - 8980f41
+     - sealed, filled GDS: SIGNOFF OPEN, 27 passed
+     - -2.553 (tdo), +0.671 at registers
+     - -2.553 (tdo)
+     - +0.035 (fast)
+     - 0
+     - 0 markers, 591 rules with density
+     - 794,996 um2 of cells, 40.4%
    * - power at both loads (`power`_)
      - abaf781, layout of 04ee799
      - power and static drop, MBIST heavier (0.41% on VDD)
@@ -272,6 +281,7 @@ Records
 .. _final layout: final_layout.rst
 .. _whole sign-off: signoff_full.rst
 .. _power: power.rst
+.. _second whole sign-off: signoff_second.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -284,3 +294,4 @@ Records
 * `final layout`_: the routed, repaired and filled layout and its sign-off timing
 * `whole sign-off`_: the first whole sign-off run and the fixes that followed
 * `power`_: power and drop of the workload and of MBIST over their own windows
+* `second whole sign-off`_: the whole run on the layout rebuilt from committed files, and what changed before it
