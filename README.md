@@ -11,54 +11,61 @@ SRAM and eight scan chains. It is implemented flat, as one sign-off level `nands
 
 <img src="doc/images/routed.png" width="320" alt="routed nandseq: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east">
 
-**The design is not signed off.** The last whole sign-off run ended SIGNOFF FAIL. Every open
-item stands in `signoff/pending` with its figure and cause. RTL freeze has not been declared.
+**The design is not signed off.** The last whole sign-off run ended SIGNOFF OPEN: 27 checks
+pass, and slack and electrical fail only on items that `signoff/pending` lists with their figures
+and causes.
+
+RTL freeze is declared at commit 71f551c. The outline is fixed from then on: a 2,640 um square
+die (die_area_um2 6,969,600) with a 1,948.8 x 1,946.7 um core, both set by the pad ring, which
+needs more room than 52% utilization would. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
 The runs named in the last column are these:
 
-- `full`: one whole `signoff run` on the sealed, filled GDS built from the RTL of commit 8990d81
-  (the RTL has not changed since) with the flow of commit 83f8be0, timed with the constraints
-  of commit feb902e. The slow corner is 1.08 V and 125 C with 5% OCV.
-- `bench`: the testbench's twelve runs and the mutant and coverage runs at commit 4af56f7.
-- `checks`: the project's own scripts (`make checks`) on the same layout as `full`.
+- `full`: the second whole `signoff run --record`, on the sealed, filled GDS that a clean
+  `make gds` built from commit 8980f41 (RTL of 71f551c). The slow corner is 1.08 V and 125 C
+  with 5% OCV.
+- `checks`: the project's own scripts (`make checks check`) on the same layout.
 
-runs/ holds the table of runs and a record of each one that decided something.
+runs/ holds the table of runs and a record of each one that decided something. The record of
+`full` is runs/signoff_second.rst.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | setup met in func and mbist, worst +0.45 ns | met | full |
-| Hold, every mode and corner | 50 ps uncertainty | -0.38 ns (slow) and -0.20 ns (fast) on 9 host receive inputs | open | full |
-| Host receive input delay | 4.5 ns | setup met, hold as above | open | full |
+| Core clock, register to register | 8.695 ns | setup met in every mode and corner, worst +0.671 ns (slow) | met | full |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.035 ns (fast) | met | full |
+| Host receive input delay | 4.5 ns | met | met | full |
 | Host transmit output delay on `host_tx_clk` | 4.5 ns | met | met | full |
 | Flash outputs over two core cycles | 3.9 ns | met | met | full |
 | Flash inputs over two core cycles | 4.3 ns | met | met | full |
-| JTAG input and output delay | 20 ns | `tdo` -3.41 ns (pad into 10 pF plus the tck tree) | open | full |
-| Scan shift timing at 20 MHz | 20 ns port budgets | chain 0's scan output `ch0_dq[4]` -19.1 ns | open | full |
-| Boundary-scan pad inputs | 8 ns bound | 41 inputs -4.37 ns | open | full |
-| Core clock insertion, pad to sink | at most 3.5 ns | 1.295 ns | met | checks |
-| Core clock skew, SRAM pins included | at most 0.6 ns | 0.172 ns | met | checks |
-| Static IR drop at the heavier load (MBIST) | 1.6% per rail | VDD 0.24%, VSS 0.21% (an estimate: the activity is the whole MBIST run's average, not its window) | open | full |
-| Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | bench |
-| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.12%, 166.4 um | met | checks |
+| JTAG input delay | 20 ns | met | met | full |
+| JTAG output delay (`tdo`) | 20 ns | -2.553 ns (slow), -0.275 ns (typical), met at fast; the pad alone takes 4.65 ns of 3.5 | open | full |
+| Scan shift timing at 20 MHz | 20 ns port budgets | met but for `tdo` | met | full |
+| Boundary-scan pads under EXTEST | 20 ns, 1.5 TCK periods | met | met | full |
+| Crossings and resets | listed schemes | 13 of 13 items pass | met | full |
+| Core clock insertion, pad to sink | at most 3.5 ns | 2.070 ns | met | checks |
+| Core clock skew, SRAM pins included | at most 0.6 ns | 0.118 ns | met | checks |
+| Static IR drop at the heavier load (MBIST, its own window) | 1.6% per rail | VDD 0.41%, VSS 0.33% | met | full |
+| Power, MBIST window, typical corner | - | 277.7 mW, 212.4 mW of it in the pads | - | full |
+| Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | full |
+| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.09%, 166.4 um | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
-| Seal ring, metal fill, DRC without waiver | no marker | front end and wells 0, back end only the kit's bond pad against its I/O cell (Pad.fR, which the check does not count); the density rules stopped at their time-out | open | full |
+| Seal ring, metal fill, DRC without waiver | no marker | 591 rules with density, 0 markers | met | full |
 | LVS on the final GDS | clean | 24 of 24 items pass | met | full |
-| Routing, antennas, grid, power | clean | pass | met | full |
-| Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass; 26 of 30 and 18 of 20; 98.4% lines, 95.8% branches | met | bench |
+| Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass | met | full |
+| Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass; 26 of 30 and 18 of 20; 98.4% lines, 96.9% branches | met | full |
+| Electrical limits | Liberty's and the SDC's | 33 inout-port pins over, where the board driver and load share a net | open, `tool:` | full |
 | Scan shift through all eight chains | every chain | pass, 6,980 flops | met | checks |
 | No unknown control output after reset | none | pass | met | checks |
 
-The electrical check fails on the inout pads' board driver, a fault of the check that
-`signoff/pending` explains. The own script `make check-electrical` stands in for it, holding every
-other pin to its slew, capacitance and fanout limits and each DQ pad's load to the pad's delay
-tables, and it fails as well, since those tables end at the board's 10 pF. The raw `rst_n` still reaches two core registers outside a reset
-synchronizer. A clean `make gds` stops in the setup ECO, where the router's repair crashes, so
-the layout behind `full` is the one built before the port budgets moved to the pin edge.
-Gate-level simulation failed in `full` on a testbench fault that commit b25c8bb corrects. The
-`rtl` check failed because that layout was synthesized from a working tree whose channel
-registers differed from the committed RTL, and because it ran before the scan entry was added.
+The electrical check of the sign-off fails on the inout pads' board driver, a fault of the check
+that `signoff/pending` explains. The own script `make check-electrical` stands in for it, holding
+every other pin to its slew, capacitance and fanout limits and each DQ pad's load to the pad's
+delay tables. It fails as well, since those tables end at the board's 10 pF and the pad pin adds
+1.62 pF of extracted metal, and `signoff/pending` lists that miss as `dq_pad_load`. The queue
+depth stays at 8 against the size rule's 5, as `queue_depth` there explains.
 
 Flat timing across a hierarchy does not apply: the chip is one level, and sign-off times it
 flat.
@@ -67,8 +74,9 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench and mutants; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
 | `make gds` | the whole flow to the sealed, filled GDS |
+| `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | the hand-off views: GDS, netlist, SPEF, constraints, LEF and a Liberty view per corner |
 | `make signoff` | the flow, the sign-off command and the project's own checks |
 | `make model` | the protocol models, outside continuous integration (Debian package rumur) |
