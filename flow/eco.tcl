@@ -27,7 +27,13 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set eco_dir [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $eco_dir
 write_db $eco_dir/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/6_1_fill.sdc
+
+# the constraints go out as the flow's own, since a written copy names the slow library in
+# set_driving_cell and stops the timing view of any other corner
+set sdc [open $eco_dir/6_1_fill.sdc w]
+puts $sdc "set ::clock_tree_built 1"
+puts $sdc "source $::env(NSQ_FLOW_SDC)"
+close $sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
