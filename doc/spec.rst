@@ -821,10 +821,10 @@ host transmit                   10 - 0.3 - 4.5 = 5.2 ns for clock to output and 
 JTAG inputs                     TMS and TDI change at TCK's fall and are captured at its rise:
                                 25 - 20 - 1.5 = 3.5 ns plus the ``tck`` insertion
 JTAG TDO                        launched at TCK's fall, captured at the next rise: 25 - 20 - 1.5
-                                = 3.5 ns for insertion, clock to output and a 4.2 to 4.4 ns pad.
-                                It misses by 3.41 ns at the slow corner on the routed layout
-                                with the ``tck`` tree (1.98 ns while the budgets counted from
-                                the mean clock arrival).
+                                = 3.5 ns for insertion, clock to output and a 4.2 to 4.7 ns pad.
+                                Its two registers take ``tck`` from the pad through one inverter
+                                of their own, and it still misses by 2.55 ns at the slow corner
+                                and 0.27 ns at typical.
 =============================== ==================================================================
 
 Timing exceptions
