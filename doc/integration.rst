@@ -67,5 +67,5 @@ The chip is not signed off. The items that stay open, with their figures, are li
 sign-off configuration's pending list. The one that concerns integration is the ``tdo`` output,
 which misses the 20 ns output delay by 2.55 ns at the slow corner and 0.27 ns at typical, so a
 tester strobing TDO at the rising edge needs about 3 ns more than IEEE 1149.1 gives at 20 MHz
-(or a TCK of about 17 MHz at the slow corner). The DQ pads' delay tables end at 10 pF, the board
+(or a TCK of at most 18 MHz at the slow corner). The DQ pads' delay tables end at 10 pF, the board
 load of the specification, so a heavier DQ trace is outside the pads' characterization.
