@@ -87,7 +87,12 @@ Not checked
 -----------
 
 The pads' current is left out of the drop. The pads take 212.4 mW in the MBIST window, 199 mW of
-it in the 16 DQ pads (12.45 mW each) while both flash buses are idle, and why the activity puts
-it there was not looked into. Activity comes from a simulation without cell delays, so glitches
-are not counted. The whole sign-off command has not run with the new ``[power]`` on the layout
-that the configuration names.
+it in the 16 DQ pads (12.45 mW each) while both flash buses are idle. That share comes from the
+testbench: its bus checker tells a released DQ bus by pulsing the weak keeper to its complement
+for 10 ps at every probe, once a clk cycle, and the activity of the DQ ports (2.3e8 toggles a
+second, at a level that holds 99.9% of the time) counts each pulse. A board would not see them,
+so the pads' figure overstates a real MBIST window by about 199 mW, and the core's figure and the
+drop stand. Activity comes from a simulation without cell delays, so glitches are not counted.
+
+The second whole sign-off run took ``[power]`` as set here on its own layout and gave 277.7 mW
+with 0.41% (VDD) and 0.33% (VSS) of drop.

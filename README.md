@@ -48,7 +48,7 @@ runs/ holds the table of runs and a record of each one that decided something. T
 | Core clock insertion, pad to sink | at most 3.5 ns | 2.070 ns | met | checks |
 | Core clock skew, SRAM pins included | at most 0.6 ns | 0.118 ns | met | checks |
 | Static IR drop at the heavier load (MBIST, its own window) | 1.6% per rail | VDD 0.41%, VSS 0.33% | met | full |
-| Power, MBIST window, typical corner | - | 277.7 mW, 212.4 mW of it in the pads | - | full |
+| Power, MBIST window, typical corner | - | 277.7 mW, 212.4 mW of it in the pads, about 199 mW of that from the testbench's DQ bus probe (runs/power.rst) | - | full |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | full |
 | Spare-cell groups | 2% of cell area, every cell within 250 um | 2.09%, 166.4 um | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
