@@ -123,6 +123,18 @@ The project's own checks on the same layout (``make checks check``)::
 The clock tree figure now includes the routed wires. The first run's 1.295 ns was read with an
 extraction that the timer did not take, so it counted no wire.
 
+GDS rebuilt after the run
+-------------------------
+
+Commit d7daa76 changed how the ECO stage writes its constraints, so that the hand-off's fast
+timing view reads them. ``make gds`` then ran the ECO and the GDS steps again. The final DEF and
+database came out byte for byte the same. The GDS file differs, and a second fill of the same
+input gave the same geometry by KLayout's layout comparison, while the GDS that the whole run
+read was overwritten and not compared. ``signoff run --only drc,lvs`` on the new GDS passed::
+
+   PASS  lvs          24 of 24 items passed, 1028 s
+   PASS  drc          3 of 3 items passed, 1409 s
+
 Open and unchecked
 ------------------
 
