@@ -213,6 +213,54 @@ density: $(NSQ_BUILD)/nandseq.gds
 	  --density_thr=$(THREADS) --run_dir=$(NSQ_BUILD)/gds/density > $(NSQ_BUILD)/gds/density.log 2>&1
 	python3 scripts/count_markers.py $(NSQ_BUILD)/gds/density/*.lyrdb
 
+# revision 2: a patched copy of the RTL and testbench, its synthesis, and a metal-only ECO on
+# release 1.0's final database (flow/eco_rev2.tcl), with its own final stages, fill and GDS
+REV2 = build/rev2
+export NSQ_REV2 := $(abspath $(REV2))
+REV2_SRC = $(REV2)/src
+REV2_PATCHES = $(wildcard eco/rev2_*.patch)
+REV2_NETLIST = $(NSQ_REV2)/synth/nandseq.v
+REV2_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2
+REV2_GDS = $(NSQ_REV2)/gds
+REV2_RTL_FILES = $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: rev2-src rev2-synth rev2-eco rev2-gds
+rev2-src: $(REV2_SRC)/design.json
+$(STAMPS)/rev2_src: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(REV2_PATCHES) scripts/rev2_source.py
+$(REV2_SRC)/design.json: $(STAMPS)/rev2_src
+	python3 scripts/rev2_source.py --out $(REV2_SRC) $(addprefix --patch ,$(REV2_PATCHES))
+
+rev2-synth: $(REV2_NETLIST)
+$(STAMPS)/rev2_synth: $(REV2_SRC)/design.json FORCE
+	@$(STAMP) $@ $(REV2_SRC)/design.json $(REV2_RTL_FILES) $(filter-out design.json $(RTL_FILES),$(SYNTH_INPUTS))
+$(REV2_NETLIST): $(STAMPS)/rev2_synth
+	mkdir -p $(dir $@)
+	taskset -c $(CPUS) $(SYNTH_RUN) $(dir $@) constraints/nandseq_func.sdc $(REV2_RTL_FILES) > $(dir $@)synth.log 2>&1 \
+	  || (tail -20 $(dir $@)synth.log; exit 1)
+
+rev2-eco: $(REV2_RESULTS)/6_final.odb
+$(STAMPS)/rev2_eco: FORCE
+	@$(STAMP) $@ flow/eco_rev2.tcl
+$(REV2_RESULTS)/6_1_fill.odb: $(STAMPS)/rev2_eco $(ECO_RESULTS)/6_final.odb
+	$(FLOW) run FLOW_VARIANT=rev2 CORNERS=slow REV2_START=$(ECO_RESULTS)/6_final.odb \
+	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2
+$(REV2_RESULTS)/6_final.odb: $(REV2_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=rev2 do-6_report
+
+# sealed and filled GDS of revision 2, made as release 1.0's
+rev2-gds: $(NSQ_REV2)/nandseq.gds
+$(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_final.odb $(NSQ_BUILD)/gds/sealring.gds
+	$(FLOW) FLOW_VARIANT=rev2 SEAL_GDS=$(NSQ_BUILD)/gds/sealring.gds do-gds
+$(REV2_GDS)/topmetal_fill.gds: $(REV2_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	taskset -c $(CPUS) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $< \
+	  > $(REV2_GDS)/topmetal_fill.log 2>&1
+$(NSQ_REV2)/nandseq.gds: $(REV2_GDS)/topmetal_fill.gds scripts/fill_chip.py
+	taskset -c $(CPUS) python3 scripts/fill_chip.py --input $< --output $@ > $(REV2_GDS)/fill_chip.log 2>&1 \
+	  || (tail -5 $(REV2_GDS)/fill_chip.log; exit 1)
+	cat $(REV2_GDS)/fill_chip.log
+
 # the sign-off command on the sealed GDS, then the project's own checks on the final database;
 # the checks run whatever the verdict, and either failing fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures

@@ -1,0 +1,62 @@
+"""Writes revision 2's sources: a copy of the RTL and testbench with the patches of eco/ applied,
+and a design description that names the copies, so that sign-off and the flow read revision 2
+while the project's own files stay those of release 1.0."""
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="folder of the patched copy, under build/")
+    parser.add_argument("--patch", action="append", default=[], help="a patch to apply, from the project root")
+    parser.add_argument("--design", default="design.json")
+    args = parser.parse_args()
+
+    root = os.getcwd()
+    out = os.path.relpath(os.path.abspath(args.out), root)
+    if out.startswith(".."):
+        sys.exit(f"rev2_source: {args.out} is outside the project")
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    for folder in ("rtl", "tb"):
+        shutil.copytree(folder, os.path.join(out, folder))
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch",
+                                 "-d", out, "-i", os.path.abspath(patch)], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "FAILED" in result.stdout or result.stderr.strip():
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit(f"rev2_source: {patch} does not apply")
+    leftovers = [name for folder in ("rtl", "tb") for name in os.listdir(os.path.join(out, folder))
+                 if name.endswith((".rej", ".orig"))]
+    if leftovers:
+        sys.exit(f"rev2_source: rejected hunks {leftovers}")
+
+    def moved(path):
+        top = path.split("/")[0]
+        return os.path.join(out, path) if top in ("rtl", "tb") else path
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design.get("inc", [])]
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench.get("inc", [])]
+    for key in ("files", "inc"):
+        for path in design[key] + bench[key]:
+            if not os.path.exists(path):
+                sys.exit(f"rev2_source: {path} is missing after the copy")
+    with open(os.path.join(out, "design.json"), "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"rev2_source: {len(design['files'])} RTL and {len(bench['files'])} testbench files in {out}")
+
+
+if __name__ == "__main__":
+    main()
