@@ -1,6 +1,17 @@
 set check_name "spare cells"
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne $direction} {
+      continue
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
 proc check {} {
   set prefix [setting SPARE_PREFIX spare_]
   set distance_limit [setting SPARE_DISTANCE 250]
@@ -38,7 +49,7 @@ proc check {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     if {[string match $prefix* [$inst getName]]} {
-      lappend spares [list $x $y [$master getName]]
+      lappend spares [list $x $y [$master getName] $inst $area]
       set spare_area [expr {$spare_area + $area}]
     } else {
       lappend cells [list $x $y [$inst getName]]
@@ -71,9 +82,12 @@ proc check {} {
     }
   }
   set boxes {}
+  set members {}
   for {set i 0} {$i < $count} {incr i} {
     set root $i
     while {$group($root) != $root} { set root $group($root) }
+    set group($i) $root
+    dict lappend members $root $i
     lassign [lindex $spares $i] x y master
     if {[dict exists $boxes $root]} {
       lassign [dict get $boxes $root] x0 y0 x1 y1 masters
@@ -84,8 +98,28 @@ proc check {} {
     }
   }
 
+  # group names from the members' names, else the group's place
+  set labels {}
+  dict for {root indices} $members {
+    set numbers {}
+    foreach i $indices {
+      set rest [string range [[lindex $spares $i 3] getName] [string length $prefix] end]
+      if {[regexp {^([0-9]+)_} $rest -> number]} {
+        lappend numbers $number
+      }
+    }
+    set numbers [lsort -unique $numbers]
+    if {[llength $numbers] == 1} {
+      dict set labels $root $prefix$numbers
+    } else {
+      lassign [dict get $boxes $root] x0 y0
+      dict set labels $root [format "at (%.0f, %.0f)" $x0 $y0]
+    }
+  }
+
   # every group holds each kind of gate and a scan flop
   set incomplete {}
+  set incomplete_groups {}
   foreach root [dict keys $boxes] {
     lassign [dict get $boxes $root] x0 y0 x1 y1 masters
     set missing {}
@@ -95,40 +129,142 @@ proc check {} {
       }
     }
     if {[llength $missing]} {
-      lappend incomplete [format "group at (%.0f, %.0f) um lacks %s" $x0 $y0 [join $missing ", "]]
+      dict set incomplete_groups $root 1
+      lappend incomplete [format "group %s lacks %s" [dict get $labels $root] [join $missing ", "]]
     }
   }
 
-  # largest distance from a cell centre to the nearest group's outline
+  # tie nets of each group: the nets on the outputs of its cells without inputs
+  set tie_nets {}
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [lindex $spares $i 3]
+    if {[llength [signal_pins $inst INPUT]] == 0} {
+      foreach iterm [signal_pins $inst OUTPUT] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set tie_nets [[$iterm getNet] getName] $group($i)
+        }
+      }
+    }
+  }
+
+  # a gate is used when its output has a load or an input is on a net other than its group's
+  # ties. A tie cell always has loads, so it is used only when it drives a pin outside its own
+  # group. An input on no net is floating, not used.
+  set used {}
+  set used_groups {}
+  set used_area 0.0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $spares $i] x y master inst area
+    set inputs [signal_pins $inst INPUT]
+    set reasons {}
+    set moved {}
+    foreach iterm $inputs {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $tie_nets $name] || [dict get $tie_nets $name] != $group($i)} {
+        lappend moved [[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $moved]} {
+      lappend reasons "[join $moved {, }] off the tie nets"
+    }
+    foreach iterm [signal_pins $inst OUTPUT] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [$net getBTermCount]
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[llength $inputs] == 0} {
+          set other_index [lsearch -exact -index 3 $spares $other_inst]
+          if {$other_index >= 0 && $group($other_index) == $group($i)} {
+            continue
+          }
+        }
+        incr loads
+      }
+      if {$loads} {
+        set where [expr {[llength $inputs] ? "" : " outside the group"}]
+        lappend reasons "[[$iterm getMTerm] getName] drives $loads [expr {$loads == 1 ? "pin" : "pins"}]$where"
+      }
+    }
+    if {[llength $reasons]} {
+      lappend used [format "used %s (%s) of group %s at (%.1f, %.1f) um: %s" [$inst getName] $master \
+        [dict get $labels $group($i)] $x $y [join $reasons ", "]]
+      dict set used_groups $group($i) 1
+      set used_area [expr {$used_area + $area}]
+      lappend cells [list $x $y [$inst getName]]
+    }
+  }
+
+  # complete groups without used cells
+  set counted {}
+  dict for {root group_box} $boxes {
+    if {![dict exists $used_groups $root] && ![dict exists $incomplete_groups $root]} {
+      dict set counted $root $group_box
+    }
+  }
+  if {[dict size $counted] == 0} {
+    fail "no complete group without used cells in $database"
+  }
+
+  # largest distance from a cell centre to the nearest counted group's outline, and to any group
   set worst {0.0 "" 0 0}
+  set worst_placed 0.0
   foreach cell $cells {
     lassign $cell x y name
     set nearest ""
+    set nearest_placed ""
     dict for {root group_box} $boxes {
       lassign $group_box x0 y0 x1 y1
       set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
       set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
       set distance [expr {hypot($dx, $dy)}]
-      if {$nearest eq "" || $distance < $nearest} {
+      if {$nearest_placed eq "" || $distance < $nearest_placed} {
+        set nearest_placed $distance
+      }
+      if {[dict exists $counted $root] && ($nearest eq "" || $distance < $nearest)} {
         set nearest $distance
       }
     }
     if {$nearest > [lindex $worst 0]} {
       set worst [list $nearest $name $x $y]
     }
+    set worst_placed [expr {max($worst_placed, $nearest_placed)}]
   }
-  set share [expr {100.0 * $spare_area / $cell_area}]
+  set unused_area [expr {$spare_area - $used_area}]
+  set design_area [expr {$cell_area + $used_area}]
+  set share [expr {100.0 * $unused_area / $design_area}]
+  set share_placed [expr {100.0 * $spare_area / $cell_area}]
 
   puts [format "  spare cells in %s: %d spares in %d groups, %.0f um2 of %.0f um2 of other cells" \
     $database $count [dict size $boxes] $spare_area $cell_area]
+  puts "    groups are spares within $link um of each other; a group counts for distance when it is complete and has no used cell"
+  puts "    a tie cell counts as used only when it drives a pin outside its own group"
+  foreach line $used {
+    puts "    $line"
+  }
+  puts [format "    %d used spares (%.0f um2) in %d groups, %d of %d groups counted" [llength $used] $used_area \
+    [dict size $used_groups] [dict size $counted] [dict size $boxes]]
+  puts [format "    every spare taken as unused: largest distance %.1f um, spare area %.2f%%" $worst_placed $share_placed]
   lassign $worst distance name x y
-  puts [format "    farthest cell %s at (%.0f, %.0f) um, %.1f um from a group" [string map {\\ {}} $name] $x $y $distance]
+  puts [format "    farthest cell %s at (%.0f, %.0f) um, %.1f um from a counted group" [string map {\\ {}} $name] $x $y $distance]
   foreach line [lrange $incomplete 0 9] {
     puts "    $line"
   }
-  set figures [format "largest distance %.1f um (limit %s), spare area %.2f%% (at least %s%%), %d incomplete groups, %s" \
-    $distance $distance_limit $share $share_limit [llength $incomplete] $database]
+  set figures [format "largest distance %.1f um (limit %s), unused spare area %.2f%% (at least %s%%), %d used spares in %d groups, %d incomplete groups, %s" \
+    $distance $distance_limit $share $share_limit [llength $used] [dict size $used_groups] [llength $incomplete] $database]
   if {$distance > $distance_limit || $share < $share_limit || [llength $incomplete]} {
+    if {[llength $used] && $worst_placed <= $distance_limit && $share_placed >= $share_limit && [llength $incomplete] == 0} {
+      puts "    the used spares cause the miss: with every spare taken as unused the figures meet the limits"
+    }
     fail $figures
   }
   puts "PASS spare cells: $figures"
