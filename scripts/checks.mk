@@ -122,8 +122,8 @@ expect_fail = $(MAKE) --no-print-directory -f scripts/checks.mk $(1) CHECK_BUILD
   echo "FAIL case $(2): the check failed for another reason"; exit 1; }; \
   grep -h -e '^FAIL' -e '$(4)' $(CASE_BUILD)/$(2).log | sort -u | sed 's/^/  /'; echo "PASS case $(2): seen to fail"
 
-CASE_TARGETS = case-scan-cut case-scan-hold case-scan-swap case-reset case-clock case-spare case-decap case-electrical \
-  case-bsdl
+CASE_TARGETS = case-scan-cut case-scan-hold case-scan-swap case-reset case-clock case-spare case-spare-used case-decap \
+  case-electrical case-bsdl
 .PHONY: $(CASE_TARGETS)
 check-cases: $(CASE_TARGETS)
 
@@ -160,6 +160,15 @@ case-spare:
 	DESIGN_DB=$(CASE_PLACED) CASE_DB=$(CASE_BUILD)/spare_hole.odb PITCH=250 COPIES=3 HOLE="1100 1100 1700 1700" \
 	  $(CHECK_PNR) tests/cases/spare_grid.tcl > $(CASE_BUILD)/spare_hole_make.log 2>&1
 	@$(call expect_fail,check-spare,spare_hole,CHECK_DB=$(CASE_BUILD)/spare_hole.odb,FAIL spare cells: largest distance)
+
+# every spare group around the core centre taken into use, which leaves its cells too far from
+# an unused group and the unused area under the share
+case-spare-used:
+	mkdir -p $(CASE_BUILD)
+	@DESIGN_DB=$(CASE_ROUTED) CASE_DB=$(CASE_BUILD)/spare_used.odb REGION="700 700 1700 1700" \
+	  $(CHECK_PNR) tests/cases/spare_used.tcl > $(CASE_BUILD)/spare_used_make.log 2>&1 || (tail -3 $(CASE_BUILD)/spare_used_make.log; \
+	  echo "FAIL case spare_used: no routed database ('$(CASE_ROUTED)')"; exit 1)
+	@$(call expect_fail,check-spare,spare_used,CHECK_DB=$(CASE_BUILD)/spare_used.odb,the used spares cause the miss)
 
 case-decap:
 	mkdir -p $(CASE_BUILD)
