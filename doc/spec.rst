@@ -724,7 +724,9 @@ pad bands, so every cell is within 250 um of a group. A group is a set of cells 
 ``spare_*`` whose centres lie within 25 um of each other and that holds every one of the six
 kinds. The distance runs from each standard cell's centre (fill, decap and spares left out) to
 the nearest group's outline, and the share is the spare area over the area of the other standard
-cells. Decap fills at least half of the free row space after repair, inserted before detailed
+cells. A spare counts as used when its output has a load or one of its inputs has left its
+group's tie nets, and a tie cell when it drives a pin outside its own group. Used spares count
+among the other cells, and a group with a used cell no longer counts as a group. Decap fills at least half of the free row space after repair, inserted before detailed
 routing, where the free space is the row area less every placed core cell other than decap and
 fill. The fill after routing holds plain fill cells only, because decap cells used as fill break
 the Metal1 rule M1.b. The GDS gets the kit's fill on TopMetal1 and TopMetal2 only. Metal1 to

@@ -330,6 +330,15 @@ folder.
      - 0
      - 0 markers, 591 rules with density
      - 782,988 um2 of cells, 40.1%
+   * - spare cells (`spare cells`_)
+     - bf0cc5a, case 82b1046
+     - spare-cell check on release 1.0 and revision 2, failing case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - unused spares 2.12% and 166.3 um (1.0), 2.11% and 265.8 um (rev 2, fail)
 
 Records
 -------
@@ -352,6 +361,7 @@ Records
 .. _tdo: tdo.rst
 .. _release sign-off: signoff_release.rst
 .. _mbist defects: mbist.rst
+.. _spare cells: spare_cells.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -373,3 +383,5 @@ Records
 * `tdo`_: the three layouts of the TDO path, its floor and the highest TCK
 * `release sign-off`_: the release run, the failed first attempt and what changed since the
   second whole run
+* `spare cells`_: the spare-cell check counting used spares, its figures on release 1.0 and revision 2
+  and its failing case
