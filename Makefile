@@ -141,8 +141,13 @@ $(NSQ_BUILD)/routed.png: $(ECO_RESULTS)/6_final.gds scripts/layout_picture.py
 # hand-off views: the sealed GDS, the final netlists, the abstract LEF, the constraints by mode
 # as the final layout was timed, and the parasitics and a timing view at each corner, each corner
 # in a session of its own so that no view takes another corner's clock-to-output
-HANDOFF = $(NSQ_BUILD)/handoff
-HANDOFF_WORK = $(NSQ_BUILD)/handoff_work
+# of revision 2, the hand-off design; HANDOFF_VARIANT=eco gives release 1.0's
+HANDOFF_VARIANT ?= rev2
+HANDOFF_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/$(HANDOFF_VARIANT)
+HANDOFF_GDS = $(if $(filter rev2,$(HANDOFF_VARIANT)),$(NSQ_REV2)/nandseq.gds,$(NSQ_BUILD)/nandseq.gds)
+HANDOFF_BSDL = $(if $(filter rev2,$(HANDOFF_VARIANT)),doc/nandseq_rev2.bsd,doc/nandseq.bsd)
+HANDOFF = $(NSQ_BUILD)/handoff_$(HANDOFF_VARIANT)
+HANDOFF_WORK = $(NSQ_BUILD)/handoff_work_$(HANDOFF_VARIANT)
 HANDOFF_MODES = func shift mbist bscan
 
 # corner and capacitance factor, as sign-off extracts them: maximum RC at slow, minimum at fast
@@ -155,12 +160,12 @@ HANDOFF_VIEWS = nandseq.gds nandseq.v nandseq_supplies.v nandseq.lef bondpad_70x
   $(foreach mode,$(HANDOFF_MODES),nandseq_$(mode).sdc constraints/nandseq_$(mode).sdc) \
   $(foreach entry,$(HANDOFF_CORNERS),nandseq_$(firstword $(subst :, ,$(entry))).spef nandseq_$(firstword $(subst :, ,$(entry))).lib)
 
-HANDOFF_RUN = $(FLOW) FLOW_VARIANT=eco HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) run
+HANDOFF_RUN = $(FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) run
 
-handoff: $(NSQ_BUILD)/nandseq.gds $(ECO_RESULTS)/6_final.odb
+handoff: $(HANDOFF_GDS) $(HANDOFF_RESULTS)/6_final.odb
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)
-	cp $(NSQ_BUILD)/nandseq.gds $(HANDOFF)/
+	cp $(HANDOFF_GDS) $(HANDOFF)/nandseq.gds
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	for mode in $(HANDOFF_MODES); do \
 	  { echo 'set ::clock_tree_built 1'; \
@@ -172,7 +177,7 @@ handoff: $(NSQ_BUILD)/nandseq.gds $(ECO_RESULTS)/6_final.odb
 	for entry in $(HANDOFF_CORNERS); do \
 	  corner=$${entry%%:*}; \
 	  HANDOFF_CORNER=$$corner HANDOFF_CAP_FACTOR=$${entry#*:} HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-	    HANDOFF_LEFS="$(CHECK_LEFS)" HANDOFF_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_RCX=$(CHECK_RCX) \
+	    HANDOFF_LEFS="$(CHECK_LEFS)" HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_RCX=$(CHECK_RCX) \
 	    taskset -c $(CPUS) openroad -exit -no_init -threads $(THREADS) scripts/handoff_spef.tcl \
 	    > $(HANDOFF_WORK)/spef_$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spef_$$corner.log; exit 1; }; \
 	  $(HANDOFF_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/handoff_corner.tcl \
@@ -180,7 +185,7 @@ handoff: $(NSQ_BUILD)/nandseq.gds $(ECO_RESULTS)/6_final.odb
 	    || { tail -5 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	done
 	cp views/bondpad_70x70.lib $(HANDOFF)/
-	cp $(BSDL_FILE) $(HANDOFF)/
+	cp $(HANDOFF_BSDL) $(HANDOFF)/nandseq.bsd
 	for view in $(HANDOFF_VIEWS); do \
 	  [ -s $(HANDOFF)/$$view ] || { echo "handoff: $$view not written"; exit 1; }; \
 	done
@@ -191,7 +196,7 @@ handoff: $(NSQ_BUILD)/nandseq.gds $(ECO_RESULTS)/6_final.odb
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 HANDOFF_CHECK = taskset -c $(CPUS) $(PYTHON_EXE) scripts/check_handoff.py --gds $(HANDOFF)/nandseq.gds \
-  --def $(ECO_RESULTS)/6_final.def --layer-map $(HANDOFF_PLATFORM)/sg13g2.map --cell-lef $(HANDOFF_PLATFORM)/lef/sg13g2_io.lef
+  --def $(HANDOFF_RESULTS)/6_final.def --layer-map $(HANDOFF_PLATFORM)/sg13g2.map --cell-lef $(HANDOFF_PLATFORM)/lef/sg13g2_io.lef
 handoff_case = $(HANDOFF_CHECK) $(2) > $(HANDOFF_CASES)/$(1).log 2>&1 \
   && { cat $(HANDOFF_CASES)/$(1).log; echo "FAIL case $(1): the check passed"; exit 1; }; \
   grep -q '^FAIL hand-off' $(HANDOFF_CASES)/$(1).log && grep -q '$(3)' $(HANDOFF_CASES)/$(1).log \

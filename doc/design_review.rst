@@ -333,3 +333,61 @@ plan.
      - Four MBIST defect runs, one macro each, and a walking one and zero over the boundary
        register read from one table, which also writes the BSDL.
      - MBIST defect record; boundary-scan record; gate-level simulation of the bscan run
+
+Revision 2
+----------
+
+The plan of revision 2 (STATUS[18] and [19] give each channel's synchronized R/B#, ID and IDCODE
+at version 2, made as a metal-only ECO on release 1.0's routed database with the spare cells)
+was reviewed before the work started, by reading the design, its scripts and the sign-off
+command's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The frozen table named the layers that the ECO reroutes in its list of layers held
+       unchanged, so a read-data net rerouted on Metal2 would fail that layer; an exception for
+       the spares matches no change, since no kept item reports a rewired spare, and an
+       exception that matches nothing fails.
+     - high
+     - The frozen layers are those the ECO leaves alone (TopVia1, TopMetal1, TopVia2,
+       TopMetal2, which carry the grid and pads); the changed layers and their reason are in
+       the table's reason; no exception.
+     - frozen check of revision 2's sign-off run
+   * - R2
+     - One BSDL check against release 1.0's RTL and the first IDCODE sentence of the interface
+       fails once the interface gives two revisions.
+     - high
+     - One BSDL description for each revision, each checked against its own RTL and its own
+       IDCODE sentence.
+     - BSDL check of both revisions in the sign-off target
+   * - R3
+     - Pending rows and the figures record are matched by configuration name, so revision 2's
+       configuration fails on the carried-over TDO and inout-port misses and on a missing
+       record row.
+     - medium
+     - Rows of its own with revision 2's figures; one run with the record option.
+     - verdict of revision 2's sign-off run
+   * - R4
+     - The spare-cell check counted spares by name and would report release 1.0's 2.12% and
+       166.3 um after the ECO, whatever it used.
+     - medium
+     - A spare with a loaded output or an input off its tie nets counts as used; share and
+       distance over unused cells and complete unused groups; a failing case with spares
+       taken.
+     - own spare-cell check on revision 2's database and its failing case
+   * - R5
+     - "Within the synchronizer's latency" had no number: the interface gave neither the R/B#
+       synchronizer's latency nor the cycle at which a REG_READ samples its register, and the
+       testbench sees STATUS only through the link.
+     - medium
+     - The interface gives a bound of 3 ``clk`` cycles and the sampling edge; the testbench
+       judges reads sent after R/B# has held a level for longer than the bound.
+     - patched testbench on the patched RTL, its synthesized netlist and the ECO's netlist

@@ -95,10 +95,6 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# IHP's extra rules run as at a release, since the die holds far over 10,000 cells
-[decks]
-extra_rules = false
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"

@@ -7,3 +7,7 @@ synth = "build/nandseq/synth/nandseq.v"
 def = "build/nandseq/flow/results/ihp-sg13g2/nandseq/eco/6_final.def"
 gds = "build/nandseq/nandseq.gds"
 
+# IHP's extra rules run as at a release, since the die holds far over 10,000 cells
+[decks]
+extra_rules = false
+
