@@ -4,7 +4,8 @@ Integration notes
 hahndorf-nandseq is delivered as a complete chip: a sealed, filled GDS with its pad ring and bond
 pads, 2,640 um square. These notes give what the board, the host FPGA and the package must
 provide. The interface specification holds every rule at the pins, and the specification
-holds the pad order.
+holds the pad order. The notes hold for both revisions of the chip, release 1.0 as taped out and
+revision 2, except where Revisions says otherwise.
 
 Hand-off views
 --------------
@@ -110,7 +111,8 @@ MBIST          0         0         function clocks; started and read through the
                                    instruction, 5,131 ``clk`` cycles (44.6 us) a run
 boundary scan  0         0         TCK at most 18.1 MHz for TDO at the slow corner (below);
                                    EXTEST, SAMPLE/PRELOAD, IDCODE and BYPASS, described in
-                                   ``doc/nandseq.bsd``
+                                   ``doc/nandseq.bsd`` (release 1.0) and
+                                   ``doc/nandseq_rev2.bsd`` (revision 2)
 ============== ========= ========= =================================================================
 
 Power
@@ -132,6 +134,32 @@ total                            83.4         77.4
 MBIST is the heavier core load, and the static drop is signed off on it. The figures come from
 the sign-off's power check on the release layout (MBIST) and on the same layout with the
 workload named instead.
+
+Revisions
+---------
+
+Revision 2 adds STATUS[18] and [19], which give each channel's R/B# level, and raises the version
+in the ID register and in IDCODE. Pins, pad order, timing, test modes and the boundary register
+are the same in both revisions.
+
+Host firmware reads the ID register after reset and keeps the revision. It uses STATUS[18] and
+[19] only on revision 2, because release 1.0 reads them as 0, which would look like a busy
+channel. On revision 2 the firmware tells a busy flash from a stuck-low R/B# line, which on
+release 1.0 shows only as a RESET or an operation whose completion never comes:
+
+* When a completion is overdue, a read of STATUS with the channel's bit at 1 shows that R/B# is
+  high, so the wait does not lie on the line.
+* A bit that stays 0 longer than the longest busy time of the flash parts (tRST after power-up,
+  tBERS) means that the line is stuck low or that a target never finishes. The same holds for a 0
+  read while the channel is idle (STATUS[16] or [17]) well after the last reset, because every
+  operation of the chip ends with its target ready. After ``rst_n`` or ``host_rst_n`` a target
+  may still be busy with an operation that the chip has dropped, for up to that busy time.
+
+Board test reads IDCODE before anything else and loads the BSDL description of that revision,
+since each description's IDCODE matches only its own revision. Both revisions have the same
+boundary register, so SAMPLE shows the two R/B# pins (cells 23 and 50) on either. In functional
+bring-up of revision 2, with the flash parts powered and idle, STATUS[18] and [19] read 1. A 0
+then points to a short on the line, a missing pull-up or a target held busy.
 
 Open points
 -----------

@@ -8,6 +8,11 @@ registers. It also gives the outcome wherever two requests can meet on one addre
 or states that their order is free. The plan behind it, with the derivations of the timing
 figures, is in the specification.
 
+Two revisions of the chip are described. Release 1.0 is the chip as taped out, and revision 2 is
+the design handed off now. Revision 2 differs from release 1.0 in three places only: the value of
+the ID register, STATUS[18] and [19], which report each channel's R/B# (R/B# in STATUS), and the
+IDCODE (JTAG). Everything else in this specification holds for both revisions.
+
 Ports
 -----
 
@@ -278,11 +283,13 @@ by writing 1, and a set in the cycle of the clearing write wins.
 ====== =========== ====== ============ ==============================================================
 Addr   Name        Access Reset        Fields
 ====== =========== ====== ============ ==============================================================
-0x00   ID          RO     0x4E530001   identification
+0x00   ID          RO     see fields   identification, 0x4E530001 in release 1.0 and 0x4E530002 in
+                                       revision 2
 0x01   STATUS      RO,W1C see fields   [0] ch0 microcode valid, [1] ch1 microcode valid, [2] MBIST
                                        requested or running, [3] protocol_error (W1C),
                                        [4] ucode_rejected (W1C), [5] an error completion is waiting,
-                                       [10:8] slot_id, [16] ch0 idle, [17] ch1 idle
+                                       [10:8] slot_id, [16] ch0 idle, [17] ch1 idle, [18] ch0 R/B#
+                                       high, [19] ch1 R/B# high (revision 2, read 0 in release 1.0)
 0x02   CONFIG      RO     QUEUE_DEPTH  [4:0] QUEUE_DEPTH
 0x03   IRQ_ENABLE  RW     0x00000038   [3] protocol_error, [4] ucode_rejected, [5] error completion
 0x10   TIMING0     RW     0x00066666   channel 0 phases and capture point
@@ -327,6 +334,26 @@ writes them only while the channel is idle (STATUS[16] or [17]). WP# then meets 
 before the next WE# falls, because the next descriptor takes at least 16 bytes, or 160 ns, to
 arrive. ``irq_n`` is low while any of STATUS[5:3] is 1 with its IRQ_ENABLE bit set.
 
+R/B# in STATUS
+~~~~~~~~~~~~~~
+
+In revision 2, STATUS[18] is the level of ``ch0_rb_n`` after channel 0's two-flop synchronizer
+and STATUS[19] that of ``ch1_rb_n``, so a bit is 1 when every target on its channel is ready. Both
+are read-only and writes to them are ignored. In release 1.0 both read 0.
+
+STATUS[18] and [19] give the level that the channel's R/B# pin held 3 or more ``clk`` cycles
+before the register is sampled. Within 3 cycles of a change either level may be read, because the
+pin reaches the register through a two-flop synchronizer, two edges late, plus one edge for
+metastability.
+
+A REG_READ samples its register at a single rising edge of ``clk``. That edge is the third after
+the edge at which the packet decoder takes the packet's last header byte, or a later one while an
+earlier REG_DATA reply still occupies the reply slot, and it always comes before the REG_DATA
+reply of the read starts to leave. The reply slot holds one reply and is free again once that
+reply starts to leave. So when R/B# keeps one level from the time the last header byte of a
+REG_READ of STATUS is at ``host_rx_data`` until the first byte of its REG_DATA is at
+``host_tx_data``, the read returns that level.
+
 Microcode loads
 ~~~~~~~~~~~~~~~
 
@@ -356,14 +383,16 @@ instruction register has four bits and captures 0001.
 Instruction   Code   Data register    Effect
 ============= ====== ================ ========================================================
 EXTEST        0000   boundary, 85     output pads and DQ enables from the update stage
-IDCODE        0001   ID, 32           after reset; 0x14E53001
+IDCODE        0001   ID, 32           after reset; version 1 or 2, see below
 SAMPLE        0010   boundary, 85     SAMPLE/PRELOAD: captures pads and core outputs, no effect
 MBIST         1000   MBIST, 12        status and start of the memory test
 BYPASS        1111   bypass, 1        also every unused code
 ============= ====== ================ ========================================================
 
-IDCODE 0x14E53001 is version 1, part number 0x4E53, manufacturer field 0 and bit 0 set. The chip
-has no HIGHZ, CLAMP, INTEST or USERCODE instruction. Its BSDL description is ``doc/nandseq.bsd``.
+In release 1.0, IDCODE 0x14E53001 is version 1, part number 0x4E53, manufacturer field 0 and bit
+0 set. In revision 2, IDCODE 0x24E53001 is version 2, with the same part number, manufacturer
+field and bit 0. The chip has no HIGHZ, CLAMP, INTEST or USERCODE instruction. The BSDL
+description of release 1.0 is ``doc/nandseq.bsd``, and that of revision 2 ``doc/nandseq_rev2.bsd``.
 
 The MBIST data register captures {fail[9:0], running, done} in Capture-DR: bit 0 done, bit 1
 running, and bits 2 to 11 the fail bits of channel 0's microcode SRAM, channel 0's banks 0 to 3,
@@ -389,7 +418,7 @@ control cell the channel's DQ enable. The cell of ``host_tx_clk`` captures ``hos
 and control cells have update latches that load at the falling edge of TCK in Update-DR and are
 cleared by ``trst_n``. Input cells have no update stage, so the core always sees its pads. In test
 mode the scan use of the DQ pads overrides the boundary register. The testbench and the BSDL
-generator read this table from ``tb/nsq_boundary.txt``, and ``make bsdl`` refuses to write the
+generator read this table from ``tb/nsq_boundary.txt``, and ``make bsdl`` writes neither
 description while the two differ.
 
 ===== ================== ====================

@@ -14,7 +14,8 @@ moves 28.75 MB/s at its peak and the chip 57.5 MB/s. The design is implemented f
 sign-off level, ``nandseq``. The RTL top ``nandseq`` holds the pad instances, the boundary-scan
 register and the TAP, and instantiates the core ``nsq_core``. Everything seen at the ports and
 registers is specified in the interface specification, and this document gives the plan behind
-it.
+it. It describes two revisions of the chip: release 1.0, as taped out, and revision 2, the design
+handed off now, which is made from release 1.0 by a change of its metal layers (Revisions).
 
 Data flow
 ---------
@@ -1044,3 +1045,43 @@ stage. It showed that a claim taken in the cycle after the pick, without checkin
 again, can suspend an erase that the poll on the bus has just ended. The channel avoids this
 because it decides a suspend of the current LUN in the poll loop itself, from the status byte,
 and never chooses the current LUN as a candidate.
+
+Revisions
+---------
+
+Release 1.0 is the chip as taped out. Its RTL, testbench and flow are kept as they are, so that
+the flow still builds its database and GDS, and every figure in this document comes from release
+1.0 unless it names revision 2.
+
+Revision 2 lets the host read each channel's R/B# and tells itself apart from release 1.0:
+
+================= ================================ ================================================
+Item              Release 1.0                      Revision 2
+================= ================================ ================================================
+STATUS[18], [19]  read 0                           synchronized ``ch0_rb_n`` and ``ch1_rb_n``
+ID register       version 1                        version 2
+IDCODE            version 1                        version 2
+BSDL description  ``doc/nandseq.bsd``              ``doc/nandseq_rev2.bsd``
+================= ================================ ================================================
+
+The values and the sampling rules are in the interface specification. Everything else in this
+document holds for both revisions.
+
+The RTL of revision 2 is that of release 1.0 with the patch in ``eco/`` applied to a copy under
+``build/``, and its testbench is patched the same way. In the RTL the change adds no register.
+Each channel's R/B# synchronizer in ``nsq_flash_io``, which already gives the sequencer its R/B#
+wait, also drives a bit of the register read multiplexer in ``nsq_config``, and the ID and IDCODE
+constants change. The paths added run inside the ``clk`` domain, from the synchronizer's second
+flop through the read multiplexer to the reply register of ``nsq_packet_encoder``.
+
+The bound on STATUS[18] and [19] follows from the two-flop synchronizer. At the edge that samples
+the register, the second flop holds the pin's level from two edges before, and one more cycle
+covers a first flop that goes metastable and settles to the old level. A REG_READ is sampled at
+the third edge after the decoder takes the packet's last header byte. The decoder checks the
+header at the first edge and raises the read at the second if the reply slot is free, and the
+reply register loads at the third.
+
+Revision 2's layout is an ECO on release 1.0's final routed database that changes metal and via
+layers only. It uses spare cells that the floorplan placed for this purpose and rewires existing
+cells where a constant changes, and no cell is added, removed or moved. The spare cells used, the
+nets rerouted and the checks on the result are in the run record of the revision 2 ECO.
