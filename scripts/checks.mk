@@ -50,7 +50,7 @@ export DECAP_SHARE = 50
 export FANOUT_LIMIT = 8
 
 .PHONY: checks check-scan check-reset check-clock check-spare check-decap check-electrical check-cases bsdl \
-  check-bsdl
+  check-bsdl check-bsdl-rev1 check-bsdl-rev2 bsdl-parser
 
 checks: check-scan check-reset check-clock check-spare check-decap check-electrical
 
@@ -88,28 +88,58 @@ check-decap: | $(CHECK_BUILD)
 check-electrical: | $(CHECK_BUILD)
 	@$(call layout_check,check_electrical)
 
-# The chip's BSDL, written from the boundary register's table once the table agrees with the
-# interface specification, the pad order and the RTL top. The BSDL parser (Debian package urjtag)
-# reads it back for its syntax only, and exits 0 whatever it finds, so its lines are judged.
+# One BSDL description per revision, written from the boundary register's table once the table
+# agrees with the interface specification, the pad order and the revision's own RTL top, with the
+# IDCODE of the interface's sentence for that version. Revision 2's RTL is the patched copy that
+# make rev2-src writes. The BSDL parser (Debian package urjtag) reads each back for its syntax
+# only, and exits 0 whatever it finds, so its lines are judged.
 BSDL_FILE ?= doc/nandseq.bsd
+BSDL_RTL ?= rtl
+BSDL_REV2_FILE ?= doc/nandseq_rev2.bsd
+BSDL_REV2_RTL ?= build/rev2/src/rtl
+BSDL_REV2_SOURCE ?= build/rev2/src/design.json
 BSDL_TABLE ?= tb/nsq_boundary.txt
-BSDL_SOURCES = scripts/bsdl.py tb/nsq_boundary.txt doc/interface.rst doc/spec.rst doc/integration.rst \
-  design.json rtl/nandseq.sv rtl/nsq_bsr.sv rtl/nsq_tap.sv
+BSDL_DOCS = scripts/bsdl.py tb/nsq_boundary.txt doc/interface.rst doc/spec.rst doc/integration.rst design.json
+BSDL_SOURCES = $(BSDL_DOCS) rtl/nandseq.sv rtl/nsq_bsr.sv rtl/nsq_tap.sv
+BSDL_PARSER ?= jtag
+BSDL_PARSER_PACKAGE ?= urjtag
 
-bsdl: $(BSDL_FILE)
+bsdl: $(BSDL_FILE) $(BSDL_REV2_FILE)
 
 $(BSDL_FILE): $(BSDL_SOURCES)
-	python3 scripts/bsdl.py --output $@
+	python3 scripts/bsdl.py --revision 1 --rtl $(BSDL_RTL) --output $@
 
-check-bsdl: | $(CHECK_BUILD)
-	@python3 scripts/bsdl.py --table $(BSDL_TABLE) --check $(BSDL_FILE)
-	@command -v jtag > /dev/null || { echo "FAIL bsdl: the BSDL parser jtag is not installed"; exit 1; }
-	@echo "bsdl test $(BSDL_FILE)" | jtag -q > $(CHECK_BUILD)/bsdl_parse.log 2>&1; \
-	  if grep -q -e '-E-' -e '^error' $(CHECK_BUILD)/bsdl_parse.log \
-	    || ! grep -q 'passed BSDL stage correctly' $(CHECK_BUILD)/bsdl_parse.log; then \
-	    grep -v 'Multiple opcode patterns' $(CHECK_BUILD)/bsdl_parse.log; echo "FAIL bsdl: the parser rejects $(BSDL_FILE)"; \
-	    exit 1; fi
-	@echo "PASS bsdl: $(BSDL_FILE) read by the BSDL parser"
+$(BSDL_REV2_FILE): $(BSDL_DOCS) $(BSDL_REV2_SOURCE)
+	python3 scripts/bsdl.py --revision 2 --rtl $(BSDL_REV2_RTL) --output $@
+
+# the parser is installed from the distribution when it is missing; without it the check fails
+bsdl-parser: | $(CHECK_BUILD)
+	@command -v $(BSDL_PARSER) > /dev/null || [ -z "$(BSDL_PARSER_PACKAGE)" ] || ! command -v apt-get > /dev/null || { \
+	  echo "bsdl: installing $(BSDL_PARSER_PACKAGE)"; export DEBIAN_FRONTEND=noninteractive; \
+	  { apt-get install -y -qq $(BSDL_PARSER_PACKAGE) \
+	    || { apt-get update -qq && apt-get install -y -qq $(BSDL_PARSER_PACKAGE); }; } > $(CHECK_BUILD)/bsdl_install.log 2>&1 \
+	  || tail -3 $(CHECK_BUILD)/bsdl_install.log; }
+	@command -v $(BSDL_PARSER) > /dev/null || { \
+	  echo "FAIL bsdl: no BSDL parser $(BSDL_PARSER), so no description was checked"; exit 1; }
+
+# revision, description, RTL folder
+define bsdl_check
+	@python3 scripts/bsdl.py --revision $(1) --rtl $(3) --table $(BSDL_TABLE) --check $(2)
+	@echo "bsdl test $(2)" | $(BSDL_PARSER) -q > $(CHECK_BUILD)/bsdl_parse_rev$(1).log 2>&1; \
+	  if grep -q -e '-E-' -e '^error' $(CHECK_BUILD)/bsdl_parse_rev$(1).log \
+	    || ! grep -q 'passed BSDL stage correctly' $(CHECK_BUILD)/bsdl_parse_rev$(1).log; then \
+	    grep -v 'Multiple opcode patterns' $(CHECK_BUILD)/bsdl_parse_rev$(1).log; \
+	    echo "FAIL bsdl: the parser rejects $(2)"; exit 1; fi
+	@echo "PASS bsdl: $(2) read by the BSDL parser"
+endef
+
+check-bsdl: check-bsdl-rev1 check-bsdl-rev2
+
+check-bsdl-rev1: bsdl-parser | $(CHECK_BUILD)
+	$(call bsdl_check,1,$(BSDL_FILE),$(BSDL_RTL))
+
+check-bsdl-rev2: bsdl-parser $(BSDL_REV2_SOURCE) | $(CHECK_BUILD)
+	$(call bsdl_check,2,$(BSDL_REV2_FILE),$(BSDL_REV2_RTL))
 
 # every check seen to fail on a bad input, and for the reason given
 CASE_BUILD = $(CHECK_BUILD)/cases
@@ -123,7 +153,7 @@ expect_fail = $(MAKE) --no-print-directory -f scripts/checks.mk $(1) CHECK_BUILD
   grep -h -e '^FAIL' -e '$(4)' $(CASE_BUILD)/$(2).log | sort -u | sed 's/^/  /'; echo "PASS case $(2): seen to fail"
 
 CASE_TARGETS = case-scan-cut case-scan-hold case-scan-swap case-reset case-clock case-spare case-decap case-electrical \
-  case-bsdl
+  case-bsdl case-bsdl-idcode case-bsdl-rtl case-bsdl-parser
 .PHONY: $(CASE_TARGETS)
 check-cases: $(CASE_TARGETS)
 
@@ -174,7 +204,20 @@ case-electrical:
 	  echo "FAIL case fanout_load: no routed database ('$(CASE_ROUTED)')"; exit 1)
 	@$(call expect_fail,check-electrical,fanout_load,CHECK_DB=$(CASE_BUILD)/fanout_load.odb,max fanout u_pad_rst_n/p2c)
 
-case-bsdl:
+case-bsdl: $(BSDL_REV2_SOURCE)
 	mkdir -p $(CASE_BUILD)
 	python3 tests/cases/boundary_swap.py $(BSDL_TABLE) $(CASE_BUILD)/boundary_swap.txt 2 3
 	@$(call expect_fail,check-bsdl,boundary_swap,BSDL_TABLE=$(CASE_BUILD)/boundary_swap.txt,the table has)
+
+# release 1.0's description, then release 1.0's RTL, given to the check of revision 2
+case-bsdl-idcode: $(BSDL_REV2_SOURCE)
+	mkdir -p $(CASE_BUILD)
+	@$(call expect_fail,check-bsdl-rev2,rev1_description,BSDL_REV2_FILE=$(BSDL_FILE),gives IDCODE 0x14E53001)
+
+case-bsdl-rtl: $(BSDL_REV2_SOURCE)
+	mkdir -p $(CASE_BUILD)
+	@$(call expect_fail,check-bsdl-rev2,rev1_rtl,BSDL_REV2_RTL=$(BSDL_RTL),IDCODE differs from the interface)
+
+case-bsdl-parser:
+	mkdir -p $(CASE_BUILD)
+	@$(call expect_fail,check-bsdl-rev1,no_parser,BSDL_PARSER=$(CASE_BUILD)/no_parser/jtag BSDL_PARSER_PACKAGE=,no BSDL parser)
