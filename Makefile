@@ -268,6 +268,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	taskset -c $(CPUS) signoff run signoff/nandseq.toml $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) --no-print-directory checks check CHECK_RESULTS=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb || verdict=1; \
+	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff || verdict=1; \
 	exit $$verdict
 
