@@ -184,6 +184,54 @@ instruction that has several codes, that it uses the first. It checks the syntax
 meaning: a BOUNDARY_LENGTH of 86 and a wrong control cell passed it, while a missing semicolon did
 not. The parser exits with 0 on an error too, so the target judges its lines.
 
+One description per revision
+----------------------------
+
+Revision 2 has IDCODE 0x24E53001 and release 1.0 keeps 0x14E53001, so one description can no
+longer match both the interface and the RTL. ``make bsdl`` now writes ``doc/nandseq.bsd`` from
+``rtl/`` and ``doc/nandseq_rev2.bsd`` from the patched copy in ``build/rev2/src/rtl`` (``make
+rev2-src``). Each takes its IDCODE from the interface's sentence of its version, which must agree
+with the value's bits [31:28] and with its own TAP RTL. The two files differ in their three header
+lines and the four version bits. ``make check-bsdl`` checks both descriptions (``check-bsdl-rev1``
+and ``check-bsdl-rev2``) and now runs inside ``make signoff``. Where the parser is missing, the
+target installs the Debian package urjtag with apt-get, and it fails if the parser is still
+missing.
+
+Runs on this machine, with the tree of 7c65aa9:
+
+=============================================== ======= ============================================
+Run                                             Result  Line
+=============================================== ======= ============================================
+``make check-bsdl BSDL_PARSER_PACKAGE=``,       fails   FAIL bsdl: no BSDL parser jtag, so no
+parser not installed                                    description was checked
+``make check-bsdl``, parser not installed       passes  installed urjtag 2021.03-5, then the four
+                                                        PASS lines below
+``make check-bsdl``, rev2 copy removed          passes  the copy is made again, then the same
+``make case-bsdl`` (boundary_swap)              fails   bit 2 is 'host_rx_data[0], input', the
+                                                        table has 'host_rx_data[1], input'
+``make case-bsdl-idcode``, release 1.0's        fails   doc/nandseq.bsd gives IDCODE 0x14E53001,
+description in the revision 2 check                     revision 2 has 0x24E53001
+``make case-bsdl-rtl``, release 1.0's RTL in    fails   rtl/nsq_tap.sv: IDCODE differs from the
+the revision 2 check                                    interface's 24E53001
+``make case-bsdl-parser``, a parser that is     fails   no BSDL parser
+not there and no install                                build/checks/cases/no_parser/jtag
+=============================================== ======= ============================================
+
+Every case printed "seen to fail" for its expected reason. The passing run printed::
+
+   PASS bsdl: revision 1, IDCODE 0x14E53001, 85 cells agree with doc/interface.rst, doc/spec.rst and the RTL top in rtl
+   PASS bsdl: doc/nandseq.bsd read by the BSDL parser
+   PASS bsdl: revision 2, IDCODE 0x24E53001, 85 cells agree with doc/interface.rst, doc/spec.rst and the RTL top in build/rev2/src/rtl
+   PASS bsdl: doc/nandseq_rev2.bsd read by the BSDL parser
+
+The parser's log for revision 2 reads ``Got IDCODE: 00100100111001010011000000000001``
+(0x24E53001). Three more inputs were given to the generator by hand, on copies outside the
+repository. Each failed::
+
+   FAIL bsdl: /tmp/wt-bsdl-adhoc/no_rev2.rst: 0 IDCODE sentences of version 2, one expected
+   FAIL bsdl: /tmp/wt-bsdl-adhoc/wrong_rev2.rst: IDCODE 0x14E53001 is given as version 2, its bits [31:28] are 1
+   FAIL bsdl: /tmp/wt-bsdl-adhoc/length.bsd differs from the BSDL written from tb/nsq_boundary.txt at line 126
+
 Open and unchecked
 ------------------
 
@@ -199,3 +247,10 @@ Open and unchecked
 * bscan now holds ``rst_n`` low for most of the walking one. The bench check's reset figure reads
   "low for 0.00926 to 46.4% of a run", the 46.4% being bscan, against its bar of under half.
 * Coverage and the mutants step were not run on the new testbench.
+* The bscan run was not repeated on revision 2's RTL or netlists for this change, so IDCODE
+  0x24E53001 through the TAP is checked here only by reading ``nsq_tap.sv`` of the patched copy.
+* The target does not judge the IDCODE that the parser reports. It was read in the log once.
+* ``make signoff`` with ``check-bsdl`` in it was not run in full. Its recipe was read with
+  ``make -n``, and ``make check-bsdl`` was run on its own.
+* The hand-off views still take ``doc/nandseq.bsd`` (``BSDL_FILE`` in the Makefile), release 1.0's
+  description.
