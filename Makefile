@@ -266,13 +266,17 @@ $(NSQ_REV2)/nandseq.gds: $(REV2_GDS)/topmetal_fill.gds scripts/fill_chip.py
 	  || (tail -5 $(REV2_GDS)/fill_chip.log; exit 1)
 	cat $(REV2_GDS)/fill_chip.log
 
-# the sign-off command on the sealed GDS, then the project's own checks on the final database;
-# the checks run whatever the verdict, and either failing fails the target
+# the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
+# checks on both final databases, the BSDL of both revisions, and revision 2's hand-off views;
+# everything runs whatever a verdict, and any failure fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: gds rev2-gds rev2-src rev2-synth
 	taskset -c $(CPUS) signoff run signoff/nandseq.toml $(SIGNOFF_ARGS); verdict=$$?; \
+	taskset -c $(CPUS) signoff run signoff/nandseq_rev2.toml $(SIGNOFF_ARGS) || verdict=1; \
 	$(MAKE) --no-print-directory checks check CHECK_RESULTS=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb || verdict=1; \
+	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(REV2_RESULTS) CHECK_DB=$(REV2_RESULTS)/6_final.odb \
+	  CHECK_SYNTH=$(REV2_NETLIST) CHECK_BUILD=build/checks/rev2 || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff || verdict=1; \
 	exit $$verdict

@@ -1,14 +1,18 @@
 # continuous integration: each step is judged on its own by scripts/ci.sh, in this order
-CI_STEPS = ci-function place check layout-check equiv equiv-bad ci-early
+CI_STEPS = ci-function ci-rev2 place check layout-check equiv equiv-bad ci-early
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-rev2 ci-early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
 # lock, design description, testbench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/nandseq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
+
+# revision 2: lock, design description and testbench on the patched copy of the RTL and testbench
+ci-rev2: rev2-src
+	signoff run signoff/nandseq_rev2.toml --only lock,design,bench --out build/ci/rev2 -j $(CI_CORES)
 
 # every mode's constraints on the placed design
 ci-early: $(NSQ_BUILD)/3_place.def
