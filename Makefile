@@ -229,7 +229,7 @@ REV2_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2
 REV2_GDS = $(NSQ_REV2)/gds
 REV2_RTL_FILES = $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: rev2-src rev2-synth rev2-eco rev2-gds
+.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture
 rev2-src: $(REV2_SRC)/design.json
 $(STAMPS)/rev2_src: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(REV2_PATCHES) scripts/rev2_source.py
@@ -265,6 +265,12 @@ $(NSQ_REV2)/nandseq.gds: $(REV2_GDS)/topmetal_fill.gds scripts/fill_chip.py
 	taskset -c $(CPUS) python3 scripts/fill_chip.py --input $< --output $@ > $(REV2_GDS)/fill_chip.log 2>&1 \
 	  || (tail -5 $(REV2_GDS)/fill_chip.log; exit 1)
 	cat $(REV2_GDS)/fill_chip.log
+
+# picture of revision 2's routed chip with its seal ring, before fill; doc/images/routed_rev2.png is a copy
+rev2-picture: $(NSQ_REV2)/routed.png
+$(NSQ_REV2)/routed.png: $(REV2_RESULTS)/6_final.gds scripts/layout_picture.py
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --layout $< \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --output $@ --width 1200
 
 # the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
 # checks on both final databases, the BSDL of both revisions, and revision 2's hand-off views;
