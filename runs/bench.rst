@@ -270,6 +270,99 @@ again. Coverage and the netlist simulations were not run on this testbench. Test
 exercised with ``scan_en`` low only, and the values on the scan outputs are not checked, since
 the RTL ties them to 0 until the scan chains are stitched.
 
+Survivors of the control draw
+-----------------------------
+
+The whole mutants step then ran on 488f6a3 (``signoff run signoff/nandseq.toml --only mutants``
+with three jobs). It caught 26 of the 30 mutants of the main draw, with the four survivors above,
+and 18 of the 20 of the control draw. In each draw it replaced one mutant that its proof showed
+to be equivalent. The control draw left two survivors::
+
+   note: survivor 98 (control): rtl/nsq_channel.sv:589: u_core.u_ch1.ev_valid stuck at 0 in '~ev_valid', in the logic of u_core.u_ch1.idle_now
+   note: survivor 110 (control): rtl/nsq_buffer.sv:381: 'prog_filled != 4'd0' stuck at 1, in the logic of u_core.u_ch1.u_buf.prog_ready_consumed
+
+Mutant 98 drops the event register from channel 1's idle flag. The flag is STATUS[17], and the
+decoder and the memory test read it before they accept a microcode load or start a run. With
+the mutant the flag rises while a completion, data request or READ_DATA header still waits in
+the channel for the encoder, once nothing else is left there. This happens whenever the encoder
+is busy with another packet, for example with the other channel's read data while the host
+holds ``host_tx_ready`` low. A REG_READ of STATUS in that window shows channel 1 idle, and a
+UCODE packet for it would be accepted instead of rejected (interface specification, Registers
+and Collisions). No run read STATUS in that window.
+
+The errors run now makes the window on each channel in turn (ca8b668). With ``host_tx_ready``
+low, a 200-byte READ on the other channel takes the encoder, and a SET FEATURES to timing mode 3
+then completes on the channel under test. A REG_READ of STATUS is sent 30 us later, before
+``host_tx_ready`` rises, and the channel's idle bit must read 0. Once every completion has
+arrived, both bits must read 1. The completion is still in the channel when STATUS is sampled,
+so the check does not depend on when the encoder takes it. Copies of the RTL under build/ with
+the mutant on channel 1, and on channel 0, fail the run at the new check::
+
+   ERROR 901156.3 ns: STATUS 00020503: ch1 idle while its completion waited for the host
+   ERROR 848106.3 ns: STATUS 00010503: ch0 idle while its completion waited for the host
+
+Mutant 110 changes a select that is taken only when the flash side takes the last byte of a
+program slot and the host side fills a slot in the same cycle. The design then compares the
+count of full slots with 0, where the mutant takes 1. The flash side fetches words only from a
+slot below ``prog_full``, and ``prog_full`` and ``prog_consume`` are cleared only together, by a
+reset or a flush. The slot whose last byte is taken is therefore full, the count is at least 1
+in every such cycle, and the mutant changes no signal. The step's proof over the whole design
+did not finish in its time. A proof of the same property on the buffer alone, with PDR and the
+banks' outputs left free, was stopped undecided after 13 minutes.
+
+The mutant was instead applied to a copy of the RTL under build/, in the buffers of both
+channels, and run against the design with a copy of the testbench. The copy adds a digest of
+every change at the chip's output and inout pins, with its time, and counts the cycles that
+take the mutated select. All twelve runs pass on both, with equal digests, but none of them
+takes the select: of 405 slot ends, none has a slot filled in the same cycle. The copy
+therefore adds a sweep that issues a 1,024-byte program on both channels 122 times and delays
+the answer to the second segment by about 18.06 us, in steps of 1 ns around the cycle in which
+the flash takes the first segment's last byte. On each channel 10 of the programs fill the second
+slot in that cycle, each time with one slot full, and no slot end has no full slot. The digests
+are equal in every run:
+
+========== =========== ========= ============
+Run        Pin changes Slot ends Select taken
+========== =========== ========= ============
+workload   1,115,428   208       0
+powerup    528,855     25        0
+interleave 894,452     51        0
+suspend    603,293     24        0
+multiplane 312,860     38        0
+errors     419,916     3         0
+reset_core 152,174     5         0
+reset_host 197,951     3         0
+reset_tap  181,469     24        0
+resets_all 938,119     15        0
+mbist      327,475     9         0
+bscan      32,997      0         0
+sweep      4,349,767   488       20
+========== =========== ========= ============
+
+The same comparison tells mutant 98 from the design, with 419,917 pin changes in errors and
+another digest. The whole mutants step on ca8b668 caught mutant 98 in the errors run, and
+mutant 110 stays a survivor that changes no output:
+
+====================== ============ ============ ======
+Item                   488f6a3      ca8b668      Bar
+====================== ============ ============ ======
+mutants caught         26 of 30     26 of 30     26
+control mutants caught 18 of 20     19 of 20     14
+====================== ============ ============ ======
+
+The main draw is unchanged, with the same four survivors. The sign-off's bench step on ca8b668
+passed all twelve runs with the same figures::
+
+   PASS  bench        17 of 17 items passed, 68 s
+   figures: bench_flash_mbps=57.38 bench_window_start_ns=1.1776e+05 bench_window_end_ns=1.1178e+06 bench_cycles=1.1501e+05 bench_mbist_start_ns=3.4823e+05 bench_mbist_end_ns=3.9193e+05
+
+The errors run grew from 795 us to 901 us of simulated time, and the twelve runs took 29.4 s
+together in that step. The sweep and the digest stay outside the testbench, because the sweep
+sets its delays from signals inside the design, which the sign-off's bench may not reach. Equal
+digests cover only the runs listed and are no proof. In the window of mutant 98 only STATUS is
+checked, not a UCODE packet or an MBIST request. Coverage and the netlist simulations were not
+run on this testbench.
+
 Other queue depths
 ------------------
 
