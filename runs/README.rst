@@ -330,6 +330,15 @@ folder.
      - 0
      - 0 markers, 591 rules with density
      - 782,988 um2 of cells, 40.1%
+   * - revision 2 testbench (`revision 2 bench`_)
+     - ba189d1
+     - testbench of revision 2, 12 of 12 on the patched RTL, failing on seven bad copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -352,6 +361,7 @@ Records
 .. _tdo: tdo.rst
 .. _release sign-off: signoff_release.rst
 .. _mbist defects: mbist.rst
+.. _revision 2 bench: rev2_bench.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -373,3 +383,4 @@ Records
 * `tdo`_: the three layouts of the TDO path, its floor and the highest TCK
 * `release sign-off`_: the release run, the failed first attempt and what changed since the
   second whole run
+* `revision 2 bench`_: the testbench patch of revision 2 on the patched RTL and on bad copies
