@@ -339,6 +339,15 @@ folder.
      - -
      - -
      - unused spares 2.12% and 166.3 um (1.0), 2.11% and 265.8 um (rev 2, fail)
+   * - revision 2 testbench (`revision 2 bench`_)
+     - ba189d1
+     - testbench of revision 2, 12 of 12 on the patched RTL, failing on seven bad copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -362,6 +371,7 @@ Records
 .. _release sign-off: signoff_release.rst
 .. _mbist defects: mbist.rst
 .. _spare cells: spare_cells.rst
+.. _revision 2 bench: rev2_bench.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -385,3 +395,4 @@ Records
   second whole run
 * `spare cells`_: the spare-cell check counting used spares, its figures on release 1.0 and revision 2
   and its failing case
+* `revision 2 bench`_: the testbench patch of revision 2 on the patched RTL and on bad copies
