@@ -39,6 +39,16 @@ ROUTE_INPUTS = $(STAMPS)/grt flow/decap.tcl
 FINISH_INPUTS = $(STAMPS)/route
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
 ECO_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/eco
+
+# revision 2: patched sources, synthesis, and the ECO variant of the flow
+REV2 = build/rev2
+export NSQ_REV2 := $(abspath $(REV2))
+REV2_SRC = $(REV2)/src
+REV2_PATCHES = $(wildcard eco/rev2_*.patch)
+REV2_NETLIST = $(NSQ_REV2)/synth/nandseq.v
+REV2_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2
+REV2_GDS = $(NSQ_REV2)/gds
+REV2_RTL_FILES = $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
 DIE_SIDE = 2640
 KIT_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -220,14 +230,6 @@ density: $(NSQ_BUILD)/nandseq.gds
 
 # revision 2: a patched copy of the RTL and testbench, its synthesis, and a metal-only ECO on
 # release 1.0's final database (flow/eco_rev2.tcl), with its own final stages, fill and GDS
-REV2 = build/rev2
-export NSQ_REV2 := $(abspath $(REV2))
-REV2_SRC = $(REV2)/src
-REV2_PATCHES = $(wildcard eco/rev2_*.patch)
-REV2_NETLIST = $(NSQ_REV2)/synth/nandseq.v
-REV2_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2
-REV2_GDS = $(NSQ_REV2)/gds
-REV2_RTL_FILES = $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture
 rev2-src: $(REV2_SRC)/design.json
@@ -280,8 +282,8 @@ SIGNOFF_ARGS ?=
 signoff: gds rev2-gds rev2-src rev2-synth
 	taskset -c $(CPUS) signoff run signoff/nandseq.toml $(SIGNOFF_ARGS); verdict=$$?; \
 	taskset -c $(CPUS) signoff run signoff/nandseq_rev2.toml $(SIGNOFF_ARGS) || verdict=1; \
-	$(MAKE) --no-print-directory checks check CHECK_RESULTS=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb || verdict=1; \
-	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(REV2_RESULTS) CHECK_DB=$(REV2_RESULTS)/6_final.odb \
+	$(MAKE) -k --no-print-directory checks check CHECK_RESULTS=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb || verdict=1; \
+	$(MAKE) -k --no-print-directory checks CHECK_RESULTS=$(REV2_RESULTS) CHECK_DB=$(REV2_RESULTS)/6_final.odb \
 	  CHECK_SYNTH=$(REV2_NETLIST) CHECK_BUILD=build/checks/rev2 || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff || verdict=1; \
