@@ -348,6 +348,24 @@ folder.
      - -
      - -
      - -
+   * - revision 2 ECO (`revision 2 eco`_)
+     - 356caae
+     - metal-only ECO on release 1.0's final database: 5 spares, 20 nets rerouted, frozen 11 of 11
+     - -2.516 (tdo), +0.382 at registers
+     - -2.516 (tdo)
+     - +0.046 (fast)
+     - 0
+     - 0 markers, 591 rules; extra rules 0 markers, 292 rules
+     - 782,988 um2 of cells, no cell added, removed or moved
+   * - release 1.1 sign-off (`release 1.1 sign-off`_)
+     - 356caae
+     - both configurations: SIGNOFF OPEN, 27 passed (1.0) and 28 passed (revision 2)
+     - -2.516 (tdo), +0.382 at registers
+     - -2.516 (tdo)
+     - +0.046 (fast)
+     - 0
+     - 0 markers, 591 rules with density
+     - 782,988 um2 of cells, 40.1%
 
 Records
 -------
@@ -372,6 +390,8 @@ Records
 .. _mbist defects: mbist.rst
 .. _spare cells: spare_cells.rst
 .. _revision 2 bench: rev2_bench.rst
+.. _revision 2 eco: eco_rev2.rst
+.. _release 1.1 sign-off: signoff_release11.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -396,3 +416,7 @@ Records
 * `spare cells`_: the spare-cell check counting used spares, its figures on release 1.0 and revision 2
   and its failing case
 * `revision 2 bench`_: the testbench patch of revision 2 on the patched RTL and on bad copies
+* `revision 2 eco`_: the metal-only ECO of revision 2, its spare cells, nets and frozen-check
+  figures, timing, drop, DRC and LVS before and after, and the kit's extra DRC rules
+* `release 1.1 sign-off`_: the release 1.1 run of both configurations, the own checks and the
+  hand-off

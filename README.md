@@ -9,11 +9,18 @@ SRAM buffer at one byte every four core cycles. The core clock is 115 MHz. The c
 34,000 cells, ten SRAMs and 96 pads, with an IEEE 1149.1 TAP and boundary scan, MBIST on every
 SRAM and eight scan chains. It is implemented flat, as one sign-off level `nandseq`.
 
-<img src="doc/images/routed.png" width="320" alt="routed nandseq: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east">
+<img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east">
 
-**The design is not signed off.** Release 1.0's sign-off run ended SIGNOFF OPEN: 27 checks
-pass, and slack and electrical fail only on items that `signoff/pending` lists with their figures
-and causes.
+**The design is not signed off.** Release 1.1's run ended SIGNOFF OPEN for both configurations:
+release 1.0 (`nandseq`, 27 checks pass) and revision 2 (`nandseq_rev2`, 28 checks pass), where slack
+and electrical fail only on items that `signoff/pending` lists with their figures and causes.
+
+Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
+channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
+as a metal-only ECO on release 1.0's routed database, whose masks are taken as taped out: five
+spare cells of two groups and four rewired existing pins, 20 nets routed again, no cell added,
+removed, moved or resized, and TopMetal1, TopMetal2 and their vias unchanged
+(runs/eco_rev2.rst). Release 1.0 stays described and buildable: `make gds` builds it exactly.
 
 RTL freeze is declared at commit 71f551c. The outline is fixed from then on: a 2,640 um square
 die (die_area_um2 6,969,600, the locked goal) with a 1,948.8 x 1,946.7 um core, both set by the
@@ -21,24 +28,34 @@ pad ring, which needs more room than 52% utilization would. Later RTL changes na
 or test that called for them: the `tdo` pad (sg13g2_IOPadTriOut30mA) and two assertions for
 multicycle paths.
 
+## Release 1.1
+
+Release 1.1 is the commit that carries this section. Its design, patches, constraints, flow and
+testbench are those of commit 356caae, on which one `make signoff SIGNOFF_ARGS=--record` ran
+in a clean checkout with build/ empty, on 8 threads. It built release 1.0 and the revision 2 ECO
+on it, ran the sign-off command on both configurations, the project's own checks on both final
+databases, the BSDL check of both revisions, and revision 2's hand-off views with their check.
+The later commits change only documents and run records. The record of the run is
+runs/signoff_release11.rst, and runs/signoff.csv holds the figures of both configurations. The
+deliverables are revision 2's GDS, netlists, BSDL description doc/nandseq_rev2.bsd and hand-off
+views. The release is not signed off, since its verdicts are SIGNOFF OPEN and the own checks
+list three misses (`dq_pad_load` on both databases, `spare_cells_rev2`).
+
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its design, constraints, flow and
-testbench are those of commit d1550cb, on which one `make signoff SIGNOFF_ARGS=--record` ran in
-a clean checkout with build/ empty, on 8 threads: it built the sealed, filled GDS, ran the
-sign-off command, the project's own checks, and the hand-off views with their check. The later
-commits change only documents, run records and the BSDL description's highest TCK (18.0 to
-18.1 MHz). The record of the run is runs/signoff_release.rst, and runs/signoff.csv holds its
-figures. The deliverables are the GDS, the netlists, the pad order in doc/spec.rst, the MBIST
-and boundary-scan runs on the final netlist (runs/mbist.rst, runs/bscan.rst), the BSDL
-description doc/nandseq.bsd, and the hand-off views that `make handoff` writes. The release is
-not signed off, since its verdict is SIGNOFF OPEN.
+
+Release 1.0 is the chip as taped out: commit d1550cb, on which one `make signoff
+SIGNOFF_ARGS=--record` ran in a clean checkout with build/ empty (runs/signoff_release.rst). Its
+RTL, testbench, constraints and flow are unchanged since; release 1.1's run rebuilt it and read
+the same figures. Its BSDL description is doc/nandseq.bsd, and `make handoff HANDOFF_VARIANT=eco`
+writes its hand-off views.
 
 ## Targets and results
 
-Every figure below comes from the release run (`release`) or from the project's own checks in
-it (`checks`), unless the last column names another record. The slow corner is 1.08 V and
-125 C with 5% OCV.
+The table gives revision 2. Every figure below comes from release 1.1's run (`release`) or from
+the project's own checks in it (`checks`), unless the last column names another record. Release
+1.0's figures in the same run are equal but where a row says otherwise. The slow corner is
+1.08 V and 125 C with 5% OCV.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
@@ -58,20 +75,23 @@ it (`checks`), unless the last column names another record. The slow corner is 1
 | Power at typical, core (VDD) and pads | - | MBIST 63.9 mW core and 13.5 mW pads, 77.4 mW in all; workload 32.3 and 51.1 mW, 83.4 mW (runs/power.rst) | - | release |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | release |
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600 | met | release |
-| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.12%, 166.3 um | met | checks |
+| Spare-cell groups, unused spares only | 2% of cell area, every cell within 250 um | 2.11%, 265.8 um: the ECO took five spares of two neighbouring groups (release 1.0: 2.12%, 166.3 um) | open | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
 | Seal ring, metal fill, DRC without waiver | no marker | 591 rules with density, 0 markers | met | release |
 | LVS on the final GDS | clean | 24 of 24 items, 210,891 instances | met | release |
-| Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass | met | release |
-| Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass; 26 of 30 and 18 of 20; 98.4% lines, 96.9% branches | met | release |
+| Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass; equivalence against the patched RTL's netlist, rtl against the patched RTL | met | release |
+| Metal-only change (frozen check) | no cell added, removed, moved or resized; TopMetal1, TopMetal2 and their vias unchanged | 0, 0, 0, 0; 20 nets rerouted; 11 of 11 items (runs/eco_rev2.rst) | met | release |
+| The kit's extra DRC rules | no marker | 292 rules of the maximal set, 0 markers, on revision 2's GDS (runs/eco_rev2.rst) | met | own --only drc run |
+| Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL; 26 of 30 and 19 of 20; 98.4% lines, 96.9% branches | met | release |
 | Electrical limits | Liberty's and the SDC's | 33 inout-port pins over, where the board driver and load share a net | open, `tool:` | release |
 | Scan shift through all eight chains | every chain | pass, 6,980 flops | met | checks |
 | No unknown control output after reset | none | pass | met | checks |
 | DQ pad load within the pad's tables | 10 pF | 11.62 pF extracted, 10.10 to 10.17 pF real (runs/dq_pad_load.rst) | open | checks |
 | Hand-off views against the layout, pad order | no difference | 26 checks pass | met | checks |
+| BSDL of each revision against its RTL and interface | no difference | both pass, read by the BSDL parser | met | checks |
 
-Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), from the release
-run by `scripts/port_slack.py`:
+Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), from release 1.0's
+release run by `scripts/port_slack.py`; revision 2 differs by at most 1 ps, on DQ pins:
 
 | Ports | func setup | func hold | shift setup | shift hold | mbist setup | mbist hold | bscan setup | bscan hold |
 |---|---|---|---|---|---|---|---|---|
@@ -104,14 +124,15 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
-| `make gds` | the whole flow to the sealed, filled GDS |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
+| `make gds` | the whole flow to release 1.0's sealed, filled GDS |
+| `make rev2-src`, `rev2-synth`, `rev2-eco`, `rev2-gds`, `rev2-picture` | revision 2: the patched copy of the RTL and testbench (eco/), its synthesis, the metal-only ECO on release 1.0's final database (flow/eco_rev2.tcl), its sealed, filled GDS, and its picture, of which doc/images/routed_rev2.png is a copy |
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
-| `make handoff` | the hand-off views: GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
+| `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | the flow, the sign-off command, the project's own checks, and the hand-off views with their check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, the BSDL check of both revisions, and revision 2's hand-off views with their check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make checks check` | the project's own checks on the latest database: scan shift, reset outputs, clock tree, spare cells, decap, electrical and floorplan |
-| `make bsdl`, `make check-bsdl` | the BSDL description from the boundary table, and its check against a fresh copy and the BSDL parser of urjtag (Debian package urjtag) |
+| `make bsdl`, `make check-bsdl` | the BSDL description of each revision (doc/nandseq.bsd, doc/nandseq_rev2.bsd) from the boundary table, and the check of each against its own RTL and IDCODE sentence and the BSDL parser of urjtag (Debian package urjtag, installed by the target if missing) |
 | `make -f tb/bench.mk bench` | the testbench's twelve runs on the RTL; `bench-depth QUEUE_DEPTH=N` at another depth, `bench-defects` the four MBIST defect runs |
 | `make model` | the protocol models, outside continuous integration (Debian package rumur) |
 
