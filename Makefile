@@ -201,6 +201,19 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_RESULTS)/6_final.odb
 	done
 	ls -l $(HANDOFF) $(HANDOFF)/constraints
 
+# setup and hold at the registers that revision 2's ECO rewired, at each corner, on the hand-off's
+# constraints and parasitics
+ENDPOINTS_LOG = $(NSQ_BUILD)/handoff_work_rev2/endpoints
+rev2-endpoints:
+	mkdir -p $(ENDPOINTS_LOG)
+	for entry in $(HANDOFF_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  $(FLOW) FLOW_VARIANT=rev2 HANDOFF_DIR=$(NSQ_BUILD)/handoff_rev2 run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/scripts/eco_endpoints.tcl RUN_LOG_NAME_STEM=endpoints_$$corner \
+	    > $(ENDPOINTS_LOG)/$$corner.log 2>&1 || { grep -e '^FAIL' -e Error $(ENDPOINTS_LOG)/$$corner.log; tail -5 $(ENDPOINTS_LOG)/$$corner.log; exit 1; }; \
+	  grep '^endpoint' $(ENDPOINTS_LOG)/$$corner.log; \
+	done
+
 # the hand-off LEF and GDS against the final layout, and the pad ring against the specification's
 # pad table; a copy of the table with two pads swapped and a LEF with a pin moved must fail it
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -231,7 +244,7 @@ density: $(NSQ_BUILD)/nandseq.gds
 # revision 2: a patched copy of the RTL and testbench, its synthesis, and a metal-only ECO on
 # release 1.0's final database (flow/eco_rev2.tcl), with its own final stages, fill and GDS
 
-.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture
+.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture rev2-endpoints case-rev2-spares
 rev2-src: $(REV2_SRC)/design.json
 $(STAMPS)/rev2_src: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(REV2_PATCHES) scripts/rev2_source.py
@@ -248,12 +261,32 @@ $(REV2_NETLIST): $(STAMPS)/rev2_synth
 
 rev2-eco: $(REV2_RESULTS)/6_final.odb
 $(STAMPS)/rev2_eco: FORCE
-	@$(STAMP) $@ flow/eco_rev2.tcl
+	@$(STAMP) $@ flow/eco_rev2.tcl flow/eco_spare_choice.tcl
 $(REV2_RESULTS)/6_1_fill.odb: $(STAMPS)/rev2_eco $(ECO_RESULTS)/6_final.odb
 	$(FLOW) run FLOW_VARIANT=rev2 CORNERS=slow REV2_START=$(ECO_RESULTS)/6_final.odb \
 	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2
 $(REV2_RESULTS)/6_final.odb: $(REV2_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=rev2 do-6_report
+
+# the ECO stage with its spare candidates limited to two grid neighbours must still write its
+# database, print the miss with its figure, and leave a database that the spare check fails by
+# the same figure
+REV2_CASE = $(NSQ_BUILD)/rev2_spare_case
+case-rev2-spares: $(ECO_RESULTS)/6_final.odb
+	rm -rf $(REV2_CASE) $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2_spare_case
+	mkdir -p $(REV2_CASE)
+	REV2_SPARE_CANDIDATES="spare_27 spare_28" $(FLOW) run FLOW_VARIANT=rev2_spare_case CORNERS=slow REV2_START=$< \
+	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2 \
+	  > $(REV2_CASE)/eco.log 2>&1 || { tail -5 $(REV2_CASE)/eco.log; echo "FAIL case rev2 spares: the stage stopped"; exit 1; }
+	grep -h 'FLW-0993' $(REV2_CASE)/eco.log || { echo "FAIL case rev2 spares: the stage printed no miss"; exit 1; }
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-spare CHECK_BUILD=$(REV2_CASE)/check \
+	  CHECK_DB=$(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2_spare_case/6_1_fill.odb > $(REV2_CASE)/check.log 2>&1 \
+	  && { cat $(REV2_CASE)/check.log; echo "FAIL case rev2 spares: the check passed"; exit 1; }; \
+	stage=$$(grep -h 'FLW-0993' $(REV2_CASE)/eco.log | sed 's/.*the best leaves \([0-9.]*\) um.*/\1/'); \
+	check=$$(grep -h '^FAIL spare cells' $(REV2_CASE)/check.log | sed 's/.*largest distance \([0-9.]*\) um.*/\1/'); \
+	grep -h '^FAIL spare cells' $(REV2_CASE)/check.log; \
+	[ -n "$$stage" ] && [ "$$stage" = "$$check" ] || { echo "FAIL case rev2 spares: the stage gives '$$stage' um, the check '$$check' um"; exit 1; }; \
+	echo "PASS case rev2 spares: the stage printed the miss and the spare check failed at $$check um"
 
 # sealed and filled GDS of revision 2, made as release 1.0's
 rev2-gds: $(NSQ_REV2)/nandseq.gds

@@ -1,11 +1,14 @@
 # Revision 2 as a metal-only functional ECO on release 1.0's final routed database:
 # STATUS[18] and STATUS[19] read the synchronized R/B# of channel 0 and 1, ID reads 0x4E530002
-# and IDCODE 0x24E53001. Only spare cells near the register read mux are taken, and existing
-# cells are rewired where a constant changes. No cell is added, removed, moved or resized.
+# and IDCODE 0x24E53001. Two spare groups are taken, chosen by flow/eco_spare_choice.tcl, and
+# existing cells are rewired where a constant changes. No cell is added, removed, moved or resized.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REV2_START)
 set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] eco_spare_choice.tcl]
+lassign [choose_spare_groups $block] spare_a spare_b spare_distance
 
 # each edit: instance, pin, the net the pin is on in release 1.0 ("-" for none), its new net.
 # Net names are those of release 1.0's database as make rebuilds it; every old connection is
@@ -15,33 +18,33 @@ set block [ord::get_db_block]
 # _05460_ is the decode of address 0x01 (STATUS) and _19089_ that of 0x00 (ID), _19088_ its
 # complement; _19215_, _19221_ and _19101_ are the read mux outputs of bits 18, 19 and 1, whose
 # STATUS and ID terms are 0 in release 1.0.
-set edits {
-  {spare_28_mux2 A0 spare_28_low0 _19215_}
-  {spare_28_mux2 A1 spare_28_low1 u_core.u_ch0.u_io.u_rb_sync.q}
-  {spare_28_mux2 S spare_28_low1 _05460_}
-  {spare_28_mux2 X - rev2_reply_data_18}
+set edits [string map [list SPARE_A $spare_a SPARE_B $spare_b] {
+  {SPARE_A_mux2 A0 SPARE_A_low0 _19215_}
+  {SPARE_A_mux2 A1 SPARE_A_low1 u_core.u_ch0.u_io.u_rb_sync.q}
+  {SPARE_A_mux2 S SPARE_A_low1 _05460_}
+  {SPARE_A_mux2 X - rev2_reply_data_18}
   {u_core.u_encoder.reply_data\[18\]$_DFF_PN0_ D _19215_ rev2_reply_data_18}
 
-  {spare_27_mux2 A0 spare_27_low0 _19221_}
-  {spare_27_mux2 A1 spare_27_low1 u_core.u_ch1.u_io.u_rb_sync.q}
-  {spare_27_mux2 S spare_27_low1 _05460_}
-  {spare_27_mux2 X - rev2_reply_data_19}
+  {SPARE_B_mux2 A0 SPARE_B_low0 _19221_}
+  {SPARE_B_mux2 A1 SPARE_B_low1 u_core.u_ch1.u_io.u_rb_sync.q}
+  {SPARE_B_mux2 S SPARE_B_low1 _05460_}
+  {SPARE_B_mux2 X - rev2_reply_data_19}
   {u_core.u_encoder.reply_data\[19\]$_DFF_PN0_ D _19221_ rev2_reply_data_19}
 
-  {spare_27_inv A spare_27_low0 _19101_}
-  {spare_27_inv Y - rev2_reply_data_1_n}
-  {spare_27_nand2 A spare_27_low0 rev2_reply_data_1_n}
-  {spare_27_nand2 B spare_27_low0 _19088_}
-  {spare_27_nand2 Y - rev2_reply_data_1}
+  {SPARE_B_inv A SPARE_B_low0 _19101_}
+  {SPARE_B_inv Y - rev2_reply_data_1_n}
+  {SPARE_B_nand2 A SPARE_B_low0 rev2_reply_data_1_n}
+  {SPARE_B_nand2 B SPARE_B_low0 _19088_}
+  {SPARE_B_nand2 Y - rev2_reply_data_1}
   {u_core.u_encoder.reply_data\[1\]$_DFF_PN0_ D _19101_ rev2_reply_data_1}
 
-  {_45660_ B1 _19089_ spare_27_low0}
+  {_45660_ B1 _19089_ SPARE_B_low0}
 
   {u_tap.dr_shift\[28\]$_DFFE_PN0P_ D _24641_ _24643_}
   {u_tap.dr_shift\[29\]$_DFFE_PN0P_ D _24643_ _24641_}
   {_51213_ A _24642_ _24502_}
   {_51211_ B _24502_ _24642_}
-}
+}]
 # bit 18: reply_data[18] <= STATUS selected ? channel 0 R/B# : the old mux output
 # bit 19: the same with channel 1
 # bit 1: reply_data[1] <= old | ID selected, as NAND(NOT old, NOT ID selected)

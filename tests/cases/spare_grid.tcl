@@ -1,5 +1,6 @@
 # Adds spare groups on a square grid over the core of a placed database and writes a copy.
-# Grid points inside HOLE (x0 y0 x1 y1 in um) get no group, which leaves cells there too far away.
+# Grid points inside HOLE (x0 y0 x1 y1 in um) get no group, and the flow's own spares inside it are
+# removed, which leaves cells there too far away.
 # DESIGN_DB, CASE_DB; optional PITCH (um), COPIES (cells of each kind in a group), HOLE
 
 read_db $::env(DESIGN_DB)
@@ -9,6 +10,40 @@ set pitch [expr {[info exists ::env(PITCH)] ? $::env(PITCH) : 250}]
 set copies [expr {[info exists ::env(COPIES)] ? $::env(COPIES) : 1}]
 set hole [expr {[info exists ::env(HOLE)] ? $::env(HOLE) : {}}]
 set kinds {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 buf sg13g2_buf_1 mux2 sg13g2_mux2_1 flop sg13g2_sdfrbpq_1}
+
+# the flow's own groups with a member inside the hole go first, or they would fill it
+set removed 0
+if {[llength $hole] == 4} {
+  lassign $hole hx0 hy0 hx1 hy1
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$x >= $hx0 && $x <= $hx1 && $y >= $hy0 && $y <= $hy1} {
+      regexp {^(spare_[0-9]+)_} [$inst getName] -> group
+      dict set inside $group 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group] && [dict exists $inside $group]} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  foreach group [dict keys $inside] {
+    foreach tie {low0 low1} {
+      set net [$block findNet ${group}_$tie]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "spare_grid: [dict size $inside] groups of the flow removed from the hole: [lsort -dictionary [dict keys $inside]]"
+}
 
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
