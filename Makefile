@@ -319,7 +319,7 @@ signoff: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) -k --no-print-directory checks CHECK_RESULTS=$(REV2_RESULTS) CHECK_DB=$(REV2_RESULTS)/6_final.odb \
 	  CHECK_SYNTH=$(REV2_NETLIST) CHECK_BUILD=build/checks/rev2 || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
-	$(MAKE) --no-print-directory handoff check-handoff || verdict=1; \
+	$(MAKE) --no-print-directory handoff check-handoff rev2-endpoints || verdict=1; \
 	exit $$verdict
 
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them
