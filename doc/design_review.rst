@@ -214,7 +214,8 @@ plan.
      - medium
      - The interface limits the host to QUEUE_DEPTH + 4 descriptors without completion on a
        channel.
-     - no run at the limit yet, which stays open
+     - errors run at the bound at queue depths 4, 5, 8 and 16 (testbench record); the lost
+       completion past the bound was not provoked
    * - 26
      - The link reset of each side was the AND of ``rst_n`` and ``host_rst_n`` in front of one
        reset synchronizer. The sign-off simulator did not evaluate that gate again when the

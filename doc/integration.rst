@@ -10,8 +10,9 @@ revision 2, except where Revisions says otherwise.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into ``build/nandseq/handoff``, each from
-the final database of the ECO stage. ``make check-handoff`` then holds the LEF and the GDS to that
+``make handoff`` writes revision 2's views into ``build/nandseq/handoff_rev2``, each from the
+final database of revision 2's ECO. With ``HANDOFF_VARIANT=eco`` it writes release 1.0's into
+``build/nandseq/handoff_eco``. ``make check-handoff`` then holds the LEF and the GDS to that
 database and the pad ring to the pad order of the specification. The views of a corner are written
 in a session that loads only that corner's libraries, since with several corners loaded the fast
 view takes the slow corner's clock-to-output.
@@ -19,8 +20,8 @@ view takes the slow corner's clock-to-output.
 ========================================  =================================================  =========================================
 File                                      Content                                            Written by
 ========================================  =================================================  =========================================
-``nandseq.gds``                           the sealed, filled layout, with the seal ring and  ``make gds``
-                                          the bond pads
+``nandseq.gds``                           the sealed, filled layout, with the seal ring and  ``make rev2-gds`` (``make gds`` for
+                                          the bond pads                                      release 1.0)
 ``nandseq.v``                             the netlist of the final layout without fill,      the router's Verilog writer
                                           decap, taps and pad fillers
 ``nandseq_supplies.v``                    the same netlist with its supply connections       the router's Verilog writer
@@ -38,8 +39,9 @@ File                                      Content                               
                                           1.20 V and 25 C, and 1.32 V and -40 C              corner's parasitics and the functional
                                                                                              constraints, source latency zero
 ``bondpad_70x70.lib``                     the bond pad's view, a pin without arcs            copied from ``views/``
-``nandseq.bsd``                           the BSDL description                               ``make bsdl`` from the boundary table
-                                                                                             ``tb/nsq_boundary.txt``
+``nandseq.bsd``                           revision 2's BSDL description,                     ``make bsdl`` from the boundary table
+                                          ``doc/nandseq_rev2.bsd`` (``doc/nandseq.bsd``      ``tb/nsq_boundary.txt``
+                                          for release 1.0)
 ========================================  =================================================  =========================================
 
 The netlists keep the antenna diodes and the bond pads, because the parasitics hold their pins,
@@ -88,8 +90,9 @@ Clocks and resets
 
 ``clk`` (115 MHz), ``host_rx_clk`` (100 MHz) and ``tck`` (20 MHz) are asynchronous to each
 other, and ``host_tx_clk`` is ``host_rx_clk`` through the chip. The tree of ``clk`` starts at
-its pad, and its insertion delay, 2.07 ns at the slow corner with 0.12 ns of skew (the
-project's clock check on the final layout), lies inside the flash and host budgets.
+its pad, and its insertion delay, 1.904 ns at the slow corner with 0.138 ns of skew (the
+project's clock check on the final database in the release 1.1 run), lies inside the flash and
+host budgets.
 
 Each reset is asserted asynchronously and held low for at least 200 ns with its clocks running.
 ``rst_n`` resets the core, ``host_rst_n`` the host link and its channel flush, and ``trst_n`` the

@@ -6,8 +6,8 @@ here, with the record that gives its cause, fix and report lines. Figures at syn
 placement rest on estimated parasitics (marked est.). Figures after routing are marked as
 extracted only where the run extracted them. A dash means that the run did not measure the
 figure or that no record of it was kept. WNS and TNS are setup slack at the slow corner unless the
-record says otherwise, over all clock groups unless the entry names one. The DRC column gives the router's violations, except for the whole sign-off and release runs,
-the only ones that ran the kit's DRC decks. The tools behind each step are named in the tools
+record says otherwise, over all clock groups unless the entry names one. The DRC column gives the router's violations, except for the whole sign-off and release runs
+and the run of the kit's extra rules on revision 2, which ran the kit's DRC decks. The tools behind each step are named in the tools
 folder.
 
 .. list-table::

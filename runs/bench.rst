@@ -101,10 +101,10 @@ A RESET queued behind a busy poll of another target keeps FFh out of the output 
 R/B# rises, and the poll-loop assertion then fails. The committed testbench avoids the case by
 sending RESET to one target at a time. The A_BIST_EN rule at the SRAM pins is checked neither
 by the testbench nor by an assertion. The figure of 57.38 MB/s lies above the ceiling of about
-57.3 MB/s that the specification derives, which was not investigated. No run was made at a
-queue depth other than 8 except the failed one at 5 (the synthesis record). Gate-level
-simulation was not run, and the test-mode multiplexers, the phase clamps and waits of 0, and an
-MBIST abort while waiting are not covered.
+57.3 MB/s that the specification derives, which was not investigated. The runs at other queue depths
+came later (Other queue depths). Gate-level simulation first passed in the second whole sign-off
+run. In this run the test-mode multiplexers, the phase clamps and waits of 0, and an
+MBIST abort while waiting were not covered.
 
 RESET to every target at once
 -----------------------------
@@ -171,7 +171,8 @@ channel 0 during workload traffic on the same tree failed at once::
    [753034.0] %Error: nsq_bist_rule.sv:17: Assertion failed in nsq_tb.dut.u_core.u_ch0.u_buf.u_bank0.u_bist_rule: BENCH FAIL A_BIST_EN rule at nsq_tb.dut.u_core.u_ch0.u_buf.u_bank0.u_bist_rule: men 1/0 bist_men 0/0 before/after
 
 Until the RTL carries that assertion, the rule is checked only by that hand run. The four-state
-simulator, the mutants and coverage were not run on this testbench.
+simulator was not run on this testbench. Mutants and coverage first ran on it in the release run
+on d1550cb (release record).
 
 Test mode and the surviving mutants
 -----------------------------------
@@ -266,7 +267,8 @@ total      30.6          30.3
 ========== ============= =============
 
 Only single mutants were run, not the whole mutants step, and its control draw was not run
-again. Coverage and the netlist simulations were not run on this testbench. Test mode is
+again. Coverage and the netlist simulations first ran on this testbench in the release run on
+d1550cb (release record). Test mode is
 exercised with ``scan_en`` low only, and the values on the scan outputs are not checked, since
 the RTL ties them to 0 until the scan chains are stitched.
 
@@ -360,8 +362,8 @@ The errors run grew from 795 us to 901 us of simulated time, and the twelve runs
 together in that step. The sweep and the digest stay outside the testbench, because the sweep
 sets its delays from signals inside the design, which the sign-off's bench may not reach. Equal
 digests cover only the runs listed and are no proof. In the window of mutant 98 only STATUS is
-checked, not a UCODE packet or an MBIST request. Coverage and the netlist simulations were not
-run on this testbench.
+checked, not a UCODE packet or an MBIST request. Coverage and the netlist simulations first ran
+on this testbench in the release 1.1 run on 356caae, for both release 1.0 and revision 2.
 
 Other queue depths
 ------------------

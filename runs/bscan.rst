@@ -172,7 +172,7 @@ inputs and DQ inputs         BC_4, input: capture only, no update stage
 The instructions are EXTEST 0000, IDCODE 0001, SAMPLE and PRELOAD 0010, MBIST 1000 with
 REGISTER_ACCESS MBIST_STATUS[12], and BYPASS at 1111 and every unused code. INSTRUCTION_CAPTURE is
 0001. The pin map numbers the 96 pads as the specification's pad order does, with the supply pads
-as linkage. ``test_mode`` is the compliance pin at 0. TAP_SCAN_CLOCK is 18 MHz, the highest TCK at
+as linkage. ``test_mode`` is the compliance pin at 0. TAP_SCAN_CLOCK is 18.1 MHz, the highest TCK at
 which ``tdo`` meets the rising edge at the slow corner by the integration notes, and TAP_SCAN_RESET
 is ``trst_n``. DESIGN_WARNING gives the missing power-on reset of the TAP, ``rst_n`` after EXTEST,
 and that MBIST overwrites the microcode. The interface gives no HIGHZ, CLAMP, INTEST or USERCODE
@@ -237,8 +237,8 @@ Open and unchecked
 
 * The BSDL was checked by no semantic BSDL checker. ``test_mode`` is both the compliance pin and an
   input cell, which no tool here judged.
-* TAP_SCAN_CLOCK follows the integration notes' 18 MHz, a figure of the 16 mA ``tdo`` pad. If the
-  30 mA pad meets 20 MHz, that line changes and ``make bsdl`` writes the new value.
+* TAP_SCAN_CLOCK is the 18.1 MHz at which the 30 mA ``tdo`` pad meets the rising edge, from the
+  release run on d1550cb (TDO record). The pad misses at 20 MHz.
 * Under EXTEST the output and control cells capture the core's values, which the run does not judge.
   Under SAMPLE the cells on the three clock pads and the DQ output cells of a released byte are not
   judged.
@@ -246,11 +246,12 @@ Open and unchecked
 * The faults were made in the RTL only. No fault was put into a netlist.
 * bscan now holds ``rst_n`` low for most of the walking one. The bench check's reset figure reads
   "low for 0.00926 to 46.4% of a run", the 46.4% being bscan, against its bar of under half.
-* Coverage and the mutants step were not run on the new testbench.
-* The bscan run was not repeated on revision 2's RTL or netlists for this change, so IDCODE
-  0x24E53001 through the TAP is checked here only by reading ``nsq_tap.sv`` of the patched copy.
+* Coverage and the mutants step first ran on this testbench in the release run on d1550cb
+  (release record): 98.4% of lines, and 26 of 30 and 18 of 20 mutants.
+* The release 1.1 run on 356caae (release 1.1 record) ran bscan with the patched testbench on
+  revision 2's RTL and on both its netlists, so IDCODE 0x24E53001 passed through the TAP in each.
 * The target does not judge the IDCODE that the parser reports. It was read in the log once.
-* ``make signoff`` with ``check-bsdl`` in it was not run in full. Its recipe was read with
-  ``make -n``, and ``make check-bsdl`` was run on its own.
-* The hand-off views still take ``doc/nandseq.bsd`` (``BSDL_FILE`` in the Makefile), release 1.0's
-  description.
+* The release 1.1 run on 356caae ran ``make signoff`` in full with ``check-bsdl`` in it, and both
+  descriptions passed (release 1.1 record).
+* The hand-off views take ``doc/nandseq_rev2.bsd`` by default, and ``doc/nandseq.bsd`` with
+  ``HANDOFF_VARIANT=eco``. The release 1.1 run built and checked revision 2's views.

@@ -49,4 +49,6 @@ held at 0 (the scan shift check covers the chains), glitches on clocks and reset
 crossings are not looked for, the 57 boxes (ten SRAMs, 30 output pads, 16 DQ pads and the
 ``tdo`` pad) are compared at their pins alone, and the pads' own function is left to the kit's
 cells. The step does not build the placement itself, so it must run after placement in the same
-call. No proof of the routed netlist is recorded.
+call. The project's own step reads the placed netlist
+only. The routed netlist was proved against the RTL by the sign-off's rtl check in the release run
+on d1550cb (release record).

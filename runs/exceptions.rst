@@ -372,6 +372,6 @@ Unchecked
   to fail on a bad input.
 - A case analysis on a strap with no input delay was measured with a temporary one of 0 on
   ``clk``. Its figure counts endpoints that the pin would reach, not paths that a tester times.
-- The early run times the placed design with ideal clocks. No whole sign-off run has been made
-  with the changed constraints, and the routed layout was not timed with them except by the
-  counting script.
+- The early run times the placed design with ideal clocks. The release run on d1550cb (release
+  record) later timed the routed layout with the changed constraints: 24 exceptions and 1,126
+  excepted endpoints.

@@ -168,7 +168,8 @@ The sign-off's slack and electrical steps fail as above. The ``tdo`` miss of 1.9
 that the specification expects. After this run the port budgets were moved from the mean clock
 arrival to the clock's edge at the pad (feb902e), which passes the constraint check on the routed
 design, needs hold repair on the host receive inputs and makes ``tdo`` miss by 3.41 ns. No
-sign-off timing with those constraints is recorded here. The shift and bscan misses and the capacitance fail are open,
+sign-off timing with those constraints is recorded here. The shift and bscan misses were closed by the second whole sign-off run (second
+sign-off record), and the capacitance fail stays open,
 and the flow notes suggest moving the test-mode pad selection behind a kept multiplexer cell, so
 that case analysis can prune it. Full DRC, LVS, IR drop and the rest of the sign-off were not run
 on this layout, and no proof of the routed netlist against the RTL is recorded. The density and

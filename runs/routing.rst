@@ -60,6 +60,7 @@ parasitics for timing. The final rebuild routed with 0 overflow, detailed-route 
 837, 197, 107, 58, 47, 21 and 0 by iteration, 0 antenna violations after repair with one diode,
 and 3.66 m of global wire, and it is timed in the final layout record. A placement density of
 0.55 and a padding of one site were tried there and routed worse. The DRC decks, LVS and IR drop
-were not run on any routed database. The spare share of
+were not run in these routing runs. They first ran in the whole sign-off run (whole sign-off
+record). The spare share of
 2.17% at route is lower than the 2.27% of the clock-tree run with the same 112 groups of
 16,257 um2, because the other cells' area at route was larger (749,175 um2).

@@ -150,5 +150,6 @@ Open and unchecked
   ``tool:`` row, tried again with this version of the command.
 - The MBIST defect runs and the queue-depth runs are outside the sign-off's bench, which
   allows twelve runs and no reach into the models; they ran separately, as their records say.
-- ``make check-bsdl`` and the BSDL parser are outside ``make signoff``.
+- ``make check-bsdl`` and the BSDL parser were outside ``make signoff`` in this run. The target
+  has run them since 7c65aa9, as in the release 1.1 run on 356caae.
 - The kit's extra DRC rules were not run (``decks.extra_rules = false``).

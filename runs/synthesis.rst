@@ -49,7 +49,8 @@ this record, and its first errors are not quoted here.
 Open
 ----
 
-The choice of depth is open. The testbench has passed at a depth of 8 (the testbench record),
+The depth was later kept at 8, with the planned size set to the measured 33,925 instances
+(dac027a). The testbench has passed at a depth of 8 (the testbench record),
 failed once at 5, and was not run at 6 or 7. The figures of the sweep come from one synthesis
 each, with no placement behind them. The first synthesis gave no slack figure that this record
 could use, because of the cut paths above.
