@@ -274,9 +274,22 @@ $(NSQ_REV2)/routed.png: $(REV2_RESULTS)/6_final.gds scripts/layout_picture.py
 	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --layout $< \
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --output $@ --width 1200
 
+# MBIST defect runs of revision 2 in the four-state simulator, on the synthesized netlist and the
+# final netlist that the flow writes with the final DEF, each from X, a random start and all ones
+REV2_DEFECT_SRC ?= $(REV2_SRC)
+REV2_DEFECT_NETLISTS ?= synth:$(REV2_NETLIST) final:$(REV2_RESULTS)/6_final.v
+REV2_DEFECT_BUILD ?= build/defects/rev2
+DEFECT_JOBS ?= 4
+
+.PHONY: rev2-defects
+rev2-defects: rev2-src rev2-synth rev2-eco
+	rm -rf $(REV2_DEFECT_BUILD)
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -k -j$(DEFECT_JOBS) -f tools/sim.mk bench4-defect-cases \
+	  SIM4_SRC=$(REV2_DEFECT_SRC) SIM4_NETLISTS="$(REV2_DEFECT_NETLISTS)" SIM4_BUILD=$(REV2_DEFECT_BUILD)
+
 # the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
-# checks on both final databases, the BSDL of both revisions, and revision 2's hand-off views;
-# everything runs whatever a verdict, and any failure fails the target
+# checks on both final databases, revision 2's MBIST defect runs, the BSDL of both revisions, and
+# revision 2's hand-off views; everything runs whatever a verdict, and any failure fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 signoff: gds rev2-gds rev2-src rev2-synth
@@ -285,6 +298,7 @@ signoff: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) -k --no-print-directory checks check CHECK_RESULTS=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb || verdict=1; \
 	$(MAKE) -k --no-print-directory checks CHECK_RESULTS=$(REV2_RESULTS) CHECK_DB=$(REV2_RESULTS)/6_final.odb \
 	  CHECK_SYNTH=$(REV2_NETLIST) CHECK_BUILD=build/checks/rev2 || verdict=1; \
+	$(MAKE) --no-print-directory rev2-defects || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff || verdict=1; \
 	exit $$verdict
