@@ -286,8 +286,9 @@ folder.
      - -
      - -
    * - MBIST defects (`mbist defects`_)
-     - e790ae6, layout of 8980f41
-     - four defect runs on RTL and both netlists, all passed
+     - d7ef45f, release build (earlier: e790ae6, layout of 8980f41)
+     - four defect runs on revision 2's synthesized and final netlists from X, a random start and
+       all ones, 24 of 24 passed (earlier: RTL and both netlists of 8980f41)
      - -
      - -
      - -
@@ -408,7 +409,8 @@ Records
 * `dq pad load`_: the DQ pads' 1.62 pF of extracted metal, traced to the bond pad's pin
 * `exceptions`_: what each timing exception, case analysis and disabled arc covers, and the shift
   resets and scan outputs that were narrowed
-* `mbist defects`_: MBIST runs with one defective macro, on the RTL and on both netlists
+* `mbist defects`_: MBIST runs with one defective macro, on revision 2's netlists in make signoff,
+  and earlier on the RTL and on both netlists of an older layout
 * `boundary scan`_: the walking EXTEST run from the boundary register's table, on the RTL and both netlists, and the BSDL
 * `tdo`_: the three layouts of the TDO path, its floor and the highest TCK
 * `release sign-off`_: the release run, the failed first attempt and what changed since the

@@ -113,9 +113,10 @@ extraction adds 1.62 pF at each pad, nearly all of it the bond pad's pin counted
 its layers, where the bond pad's metal is 0.10 to 0.17 pF. Either lies past the tables, and
 `signoff/pending` lists that miss as `dq_pad_load`.
 
-The MBIST defect runs (one defective macro each) pass on the RTL and on both netlists in the
-four-state simulator, outside the sign-off's bench, which allows twelve runs and no reach into
-the design's models (runs/mbist.rst).
+The MBIST defect runs (one defective macro each) pass on revision 2's synthesized and final
+netlists in the four-state simulator, each from X, a random start and all ones. `make signoff`
+runs them outside the sign-off's bench, which allows twelve runs and no reach into the design's
+models, and fails if one fails (runs/mbist.rst).
 
 Flat timing across a hierarchy does not apply: the chip is one level, and sign-off times it
 flat.
@@ -130,7 +131,8 @@ flat.
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, the BSDL check of both revisions, and revision 2's hand-off views with their check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs, the BSDL check of both revisions, and revision 2's hand-off views with their check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make rev2-defects` | the four MBIST defect runs on revision 2's synthesized and final netlists in the four-state simulator, each from X, a random start and all ones |
 | `make checks check` | the project's own checks on the latest database: scan shift, reset outputs, clock tree, spare cells, decap, electrical and floorplan |
 | `make bsdl`, `make check-bsdl` | the BSDL description of each revision (doc/nandseq.bsd, doc/nandseq_rev2.bsd) from the boundary table, and the check of each against its own RTL and IDCODE sentence and the BSDL parser of urjtag (Debian package urjtag, installed by the target if missing) |
 | `make -f tb/bench.mk bench` | the testbench's twelve runs on the RTL; `bench-depth QUEUE_DEPTH=N` at another depth, `bench-defects` the four MBIST defect runs |
