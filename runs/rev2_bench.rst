@@ -57,8 +57,12 @@ shortest time from an R/B# edge to the last byte of a judged REG_READ. The other
 In the four-state simulator, with the options of the ``bench4`` target of ``tools/sim.mk`` and
 ``+incdir+build/rev2/src/tb``, all twelve runs passed on the patch of fa88e3a, and powerup,
 interleave and errors passed again on ba189d1, which changes only the probe's polling step. The
-target itself cannot run the patched copy, because it puts ``tb`` first on the include path and
-takes its cell models from ``tb/bench.mk`` only when ``BENCH_FILES`` is not given.
+target itself could not run the patched copy then, because it put ``tb`` first on the include
+path and took its cell models from ``tb/bench.mk`` only when ``BENCH_FILES`` was not given. It
+now takes the copy with ``SIM4_SRC=build/rev2/src``, as the MBIST defect runs do, and all
+twelve runs passed so on d7ef45f in 69 s on CPUs 8 to 11::
+
+   taskset -c 8-11 make -f tools/sim.mk bench4 SIM4_SRC=build/rev2/src SIM4_BUILD=build/defects/bench4-rev2
 
 The patch also applies, with offsets and no fuzz, to the testbench at 9c0d519, whose errors run
 has a new check of the idle flags, and that copy's errors and interleave runs passed on the
