@@ -274,6 +274,33 @@ $(NSQ_REV2)/routed.png: $(REV2_RESULTS)/6_final.gds scripts/layout_picture.py
 	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --layout $< \
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --output $@ --width 1200
 
+# the R/B# steps of the powerup run on two bad copies of revision 2, each made by
+# tests/cases/rev2_rb_*.patch on top of the patches of eco/: STATUS[18] and [19] one cycle late
+# still meet the interface's bound and must pass, two cycles late must fail at the steps
+REV2_RB_CASES = $(REV2)/rb_cases
+REV2_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+rb_case = python3 scripts/rev2_source.py --out $(REV2_RB_CASES)/$(1)/src $(addprefix --patch ,$(REV2_PATCHES)) \
+    --patch tests/cases/rev2_rb_$(1).patch > $(REV2_RB_CASES)/$(1).log 2>&1 \
+  || { cat $(REV2_RB_CASES)/$(1).log; exit 1; }; \
+  taskset -c $(CPUS) $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS=powerup BENCH_JOBS=$(THREADS) \
+    BENCH_BUILD=$(REV2_RB_CASES)/$(1)/bench BENCH_VFLAGS=-I$(REV2_RB_CASES)/$(1)/src/tb \
+    BENCH_RTL="$(patsubst rtl/%,$(REV2_RB_CASES)/$(1)/src/rtl/%,$(RTL_FILES))" \
+    BENCH_FILES="$(patsubst tb/%,$(REV2_RB_CASES)/$(1)/src/tb/%,$(REV2_BENCH_FILES))" >> $(REV2_RB_CASES)/$(1).log 2>&1
+
+.PHONY: check-rb-steps
+check-rb-steps:
+	rm -rf $(REV2_RB_CASES)
+	mkdir -p $(REV2_RB_CASES)
+	@$(call rb_case,one_late) \
+	  || { tail -5 $(REV2_RB_CASES)/one_late.log; echo "FAIL case one_late: the bench failed within the bound"; exit 1; }; \
+	  grep -h '^checks: R/B# steps' $(REV2_RB_CASES)/one_late/bench/powerup.log; echo "PASS case one_late: passes"
+	@$(call rb_case,two_late) \
+	  && { echo "FAIL case two_late: the bench passed"; exit 1; }; \
+	  grep -q 'before the earliest sampling edge' $(REV2_RB_CASES)/two_late/bench/powerup.log \
+	  || { tail -5 $(REV2_RB_CASES)/two_late.log; echo "FAIL case two_late: the bench failed for another reason"; exit 1; }; \
+	  grep -h -m 2 '^ERROR' $(REV2_RB_CASES)/two_late/bench/powerup.log | sed 's/^/  /'; \
+	  grep -h '^checks: R/B# steps' $(REV2_RB_CASES)/two_late/bench/powerup.log; echo "PASS case two_late: seen to fail"
+
 # the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
 # checks on both final databases, the BSDL of both revisions, and revision 2's hand-off views;
 # everything runs whatever a verdict, and any failure fails the target
