@@ -80,6 +80,15 @@ with a bound of 8 ns from its register to the pin, because a pad into 10 pF alon
 rises within ten ``host_rx_clk`` cycles after the later of ``rst_n`` and ``host_rst_n`` rises.
 No byte is taken while either side of the link is in reset.
 
+The packet decoder takes received bytes in order, through a receive FIFO whose write pointer
+crosses to ``clk`` through a two-flop synchronizer. It takes a byte at the fifth or sixth rising
+edge of ``clk`` after the rising edge of ``host_rx_clk`` at which the chip took the byte from
+``host_rx_data``, or later while an earlier byte is still waiting for it. Which of the two edges
+it is depends on the phase between the clocks, and near the boundary on metastability. No byte
+waits when the decoder has finished every earlier packet before the byte's packet begins. A
+REG_READ sent after the REG_DATA reply of the host's previous packet, itself a REG_READ, has
+arrived meets this.
+
 Transmit
 ~~~~~~~~
 
@@ -353,6 +362,11 @@ reply of the read starts to leave. The reply slot holds one reply and is free ag
 reply starts to leave. So when R/B# keeps one level from the time the last header byte of a
 REG_READ of STATUS is at ``host_rx_data`` until the first byte of its REG_DATA is at
 ``host_tx_data``, the read returns that level.
+
+When the decoder is not held by an earlier byte and the reply slot is free, the sampling edge is
+the eighth or ninth rising edge of ``clk`` after the ``host_rx_clk`` edge at which the chip took
+the last header byte (Receive). The read then returns the new level of an R/B# change made 3 or
+more cycles before the eighth of these edges, and the old level of a change after the ninth.
 
 Microcode loads
 ~~~~~~~~~~~~~~~
