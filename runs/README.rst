@@ -366,6 +366,15 @@ folder.
      - 0
      - 0 markers, 591 rules with density
      - 782,988 um2 of cells, 40.1%
+   * - revision 2 R/B# steps (`revision 2 bench`_)
+     - f6de176
+     - testbench of revision 2 with R/B# steps, 12 of 12; a copy one cycle late passes, two late fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -415,7 +424,8 @@ Records
   second whole run
 * `spare cells`_: the spare-cell check counting used spares, its figures on release 1.0 and revision 2
   and its failing case
-* `revision 2 bench`_: the testbench patch of revision 2 on the patched RTL and on bad copies
+* `revision 2 bench`_: the testbench patch of revision 2 on the patched RTL and on bad copies, the
+  receive latency, and the R/B# steps around a STATUS read with their bad and boundary copies
 * `revision 2 eco`_: the metal-only ECO of revision 2, its spare cells, nets and frozen-check
   figures, timing, drop, DRC and LVS before and after, and the kit's extra DRC rules
 * `release 1.1 sign-off`_: the release 1.1 run of both configurations, the own checks and the

@@ -23,6 +23,9 @@ as by a board fault, and ones are written to STATUS[31:18] while the pin is low 
 both are high. The interleave run fails if any of the eight counts (two channels, two levels, two
 phases) is 0, and the powerup run if any of the four counts after an operation is 0.
 
+The powerup run then steps each channel's R/B# at set ``clk`` edges after the last header byte of
+a STATUS read, which the section on R/B# steps below describes with its results.
+
 Runs on the patched copy
 ------------------------
 
@@ -110,11 +113,13 @@ copies, run on the patched RTL.
 On release 1.0's RTL the bscan run stops at the ID check, as it does after any error before its
 own steps, so its IDCODE checks were seen to fail only on the copy with the old IDCODE.
 
-Open and unchecked
-------------------
+R/B# steps around a STATUS read
+-------------------------------
 
-The check cannot tell a synchronizer somewhat slower than the 3-cycle bound. Copies with extra
-flops after the two-flop synchronizer gave these interleave results:
+The reads above cannot tell a synchronizer somewhat slower than the 3-cycle bound. The bench sees
+only the REG_READ's last byte at the pins, and the chip's receive path adds several cycles before
+the sampling edge. On the patch of ba189d1, copies with extra flops after the two-flop
+synchronizer gave these interleave results:
 
 =============== ========================= ===========
 Extra flops     R/B# to STATUS (cycles)   interleave
@@ -125,7 +130,162 @@ Extra flops     R/B# to STATUS (cycles)   interleave
 16              18 to 19                  fail
 =============== ========================= ===========
 
-The bench sees only the REG_READ's last byte at the pins. The chip's receive path adds several
-cycles before the sampling edge, and the specification allows sampling anywhere up to the reply,
-so a read that follows an edge closely still samples well after it. Gate-level runs of the
-patched bench and the sign-off's bench, mutant and coverage steps on revision 2 were not run.
+The interface specification now gives the receive latency (Receive): the packet decoder takes a
+byte at the fifth or sixth rising edge of ``clk`` after the ``host_rx_clk`` edge at which the
+chip took it from ``host_rx_data``, when no earlier byte waits. With the third edge after that
+from R/B# in STATUS, a REG_READ sent after the reply of the host's previous REG_READ samples at
+the eighth or ninth edge.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+The range follows from the RTL. Edges are counted from the ``host_rx_clk`` edge at which the
+pad capture register of ``nsq_host_rx`` takes the byte.
+
+=============== =========================================================================
+clk edge        Step
+=============== =========================================================================
+0 (host edge)   the capture register takes the byte
+10 ns later     the next ``host_rx_clk`` edge writes it into the receive FIFO and advances
+                the Gray write pointer
+2 or 3          first flop of the pointer's synchronizer, at the first ``clk`` edge after
+                that write
+3 or 4          second flop, so the FIFO is no longer empty and the decoder reads it
+4 or 5          the decoder's input register loads the byte
+5 or 6          the decoder takes it, as the header state takes a byte in every cycle
+6 or 7          header check
+7 or 8          the REG_READ state raises the read when the reply slot is free
+8 or 9          the reply register samples STATUS
+=============== =========================================================================
+
+The first ``clk`` edge after the write is the second after the capture when the first ``clk``
+edge comes more than 1.305 ns (10 - 8.695 ns) after the capture, and the third otherwise. With
+evenly spread phases that is 85% and 15% of bytes. The channel's synchronizer lets a read return
+an R/B# change made before the edge two ahead of the sampling edge.
+
+The simulation agrees. ``tb/nsq_tb_rx_latency.sv`` is bound into the core and counts, for every
+byte, the ``clk`` edges from its capture to the edge at which the decoder takes it, and for each
+REG_READ the edges to its sampling edge. Its build is kept apart from the bench because it
+reaches inside the design. It ran at 69468d5 on the patched copy, on CPUs 12 to 14, with
+``make -f tb/bench.mk bench-rx-latency BENCH_BUILD=build/tb2/lat BENCH_JOBS=3`` and the
+``BENCH_RTL``, ``BENCH_FILES`` and ``BENCH_VFLAGS`` of the command above. All twelve runs passed:
+
+=============================== ========== ========= ========= ========
+Count over the twelve runs      5 edges    6 edges   later     in all
+=============================== ========== ========= ========= ========
+every received byte             227,230    43,755    416       271,401
+last header byte of a REG_READ  1,079      196       31        1,306
+=============================== ========== ========= ========= ========
+
+No byte took fewer than 5 edges. The later ones are bytes that waited behind earlier ones, in the
+interleave, reset_tap and mbist runs. The sampling edges (1,071 at edge 8, 196 at edge 9, 31
+later) are the REG_READ counts moved by three edges, with 8 reads that a reset dropped.
+
+The range holds at the pins only while the insertion delay of ``host_rx_clk`` and the pointer's
+clock-to-output, less the insertion delay of ``clk``, lie between -1.3 and 7.4 ns, so that the
+synchronizer's first edge stays the second or third. This was derived, not read from the layout's
+timing.
+
+The check
+~~~~~~~~~
+
+At the end of the powerup run, with both channels idle, each channel's R/B# is held at one level
+at the chip's pin, a STATUS read is sent alone, and the pin changes a quarter period before
+``clk`` edge n after the capture of the read's last header byte, for n from 4 to 10, both ways.
+That is 28 reads, in two passes. A random delay of up to 10 ns before each read spreads the
+phase between the clocks. The bench records the ``clk`` edges at the pin and judges each reply
+against the bound plus the range. A change 3 or more cycles before the eighth edge must be read,
+a change after the ninth must not be, and the changes in between are only counted. In this
+sequence a change at edge 4 or 5 is judged as read, one at edge 10 as not read. Channel 0 stays
+low through channel 1's steps of each pass, where its level is judged by the reads of the first
+kind. The run fails if any of the eight counts (two channels, two directions, read and not read)
+is 0.
+
+On the patched RTL of f6de176 all twelve runs passed, built and run as above on CPUs 12 to 14
+(``BENCH_BUILD=build/tb2/new BENCH_JOBS=3``), with the workload's and MBIST figures unchanged
+(flash_mbps 57.38, MBIST start and end 348,226 and 391,926 ns). The powerup run printed::
+
+   checks: R/B# steps judged ch0 fall 4/2 rise 4/2, ch1 fall 4/2 rise 4/2 (read/not read), new level read by clk edge 4:8/8 5:8/8 6:8/8 7:3/8 8:0/8 9:0/8 10:0/8
+   checks: STATUS R/B# judged ch0 low 30/0/0 high 8/0/0, ch1 low 2/0/0 high 36/0/0 (after/during/other), not judged 28 + 28, closest 9.2 cycles after an edge
+
+The RTL reads a change made before the edge two ahead of the sampling edge, so every step at edge
+6 or earlier was read, and a step at edge 7 only when the read sampled at edge 9 (3 of 8). The
+steps add 56 judged reads of the first kind and 56 unjudged ones, as each step falls inside that
+check's window on its own channel.
+
+Bad and boundary copies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-rb-steps`` makes two copies of revision 2 with ``scripts/rev2_source.py``, each with
+the patches of ``eco/`` and one of ``tests/cases/rev2_rb_*.patch``, and runs the powerup run on
+each. Both patches add flops between the channel's synchronizer and STATUS. With one flop the
+pin must hold its level up to 3 cycles before the sampling edge, which meets the bound, so the
+run must pass. With two flops it is 4 cycles, one more than the bound and the least slowdown that
+the check claims to see, so the run must fail at the steps. The target ran on CPUs 12 to 14
+(``make check-rb-steps CPUS=12-14 THREADS=3``, 2 min 22 s with both builds):
+
+=========== ==================================================== =================================
+Copy        New level read by clk edge (4 to 10)                 Result
+=========== ==================================================== =================================
+patched     8/8, 8/8, 8/8, 3/8, 0/8, 0/8, 0/8                    pass
+one late    8/8, 8/8, 1/8, 0/8, 0/8, 0/8, 0/8                    pass (boundary)
+two late    8/8, 0/8, 0/8, 0/8, 0/8, 0/8, 0/8                    fail, 8 errors, all at edge 5
+=========== ==================================================== =================================
+
+The first lines of the failing copy::
+
+   ERROR 1199609.8 ns: STATUS 000b0503: bit 18 is 0, ch0 R/B# went 1 3.25 cycles before the earliest sampling edge
+   ERROR 1201664.3 ns: STATUS 000f0503: bit 18 is 1, ch0 R/B# went 0 3.25 cycles before the earliest sampling edge
+
+The two-late copy fails only in reads that sample at edge 8. In a read that samples at edge 9 it
+reads the step at edge 5 in time, and there only a copy three cycles late fails. All 8 steps at
+edge 5 sampled at edge 8 in this run.
+
+The four-state simulator, with the options of the ``bench4`` target and
+``+incdir+build/rev2/src/tb`` (or the case's copy), gave the same step counts on the powerup run
+for all three copies, with BENCH PASS, PASS and FAIL (8 errors). In each of them, and on release
+1.0's RTL and testbench alike, it also reported 4 failures of the ``data_ready_registered``
+assertion of ``nsq_buffer`` (at 139, 222, 229 and 521 us) and exited with status 1, which the
+bench's own verdict does not show. The cause was not looked into. The other eleven runs were not
+run in that simulator after this change.
+
+Sign-off steps
+~~~~~~~~~~~~~~
+
+The sign-off's bench, coverage and mutants steps ran on revision 2 with the patch before this
+change (288a6e8) and after it (f6de176), each with
+``taskset -c 12-14 signoff run signoff/nandseq_rev2.toml --only bench,coverage,mutants -j 3``,
+the three steps sharing the three CPUs. The bench time is the step's ``rtl_simulation_s`` figure:
+
+======================= ============= ============= ======
+Item                    288a6e8       f6de176       Bar
+======================= ============= ============= ======
+bench items             17 of 17      17 of 17
+bench time figure       34.7 s        34.3 s        40 s
+mutants caught          26 of 30      26 of 30      26
+control mutants caught  19 of 20      19 of 20      14
+line coverage           98.41%        98.41%        90%
+branch coverage         96.91%        96.91%        90%
+======================= ============= ============= ======
+
+Both runs left the same survivors as release 1.0's record, mutants 4, 19, 21 and 30 in the main
+draw and 110 in the control draw, and the same 27 lines and 25 branches uncovered. The steps
+touch no RTL line or branch that other reads did not reach. They lengthen the powerup run from
+1,206 to 1,232 us of simulated time, and it took 3.1 and 3.0 s in the two runs. The totals of
+the twelve runs differ by less than single runs varied between the two, for example errors with
+4.8 and 2.1 s.
+
+Open and unchecked
+------------------
+
+The bench can now tell a synchronizer one cycle slower than the bound, in reads that sample at
+the eighth edge after the capture. It cannot tell which edge a read samples at, so in the reads
+that sample at the ninth a slowdown of one cycle passes. A synchronizer that meets the bound but
+is slower than the RTL's passes, as the interface allows. The steps are made only with both
+channels idle, a quarter period before a ``clk`` edge and with no pad delay, and never while the
+decoder is held by earlier bytes or the reply slot is busy. A sampling edge later than the ninth
+in those cases is not checked. The pin-level range rests on the derived limits of the clock
+insertion delays above. Gate-level runs of the patched bench were not run, nor the sign-off's
+bench, coverage and mutants steps on release 1.0 after this change, which does not touch release
+1.0's testbench. ``make check-rb-steps`` runs neither in continuous integration nor in ``make
+signoff``.
