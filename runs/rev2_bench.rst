@@ -246,7 +246,8 @@ The four-state simulator, with the options of the ``bench4`` target and
 for all three copies, with BENCH PASS, PASS and FAIL (8 errors). In each of them, and on release
 1.0's RTL and testbench alike, it also reported 4 failures of the ``data_ready_registered``
 assertion of ``nsq_buffer`` (at 139, 222, 229 and 521 us) and exited with status 1, which the
-bench's own verdict does not show. The cause was not looked into. The other eleven runs were not
+bench's own verdict does not show. The two-state build with assertions on raised none on the
+patched copy's powerup run. The cause was not looked into. The other eleven runs were not
 run in that simulator after this change.
 
 Sign-off steps
