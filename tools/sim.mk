@@ -1,4 +1,6 @@
 # Four-state runs of the top-level testbench in poppy, on the same files and runs as tb/bench.mk.
+# A run passes only when poppy exits 0 and the bench's last line is BENCH PASS: a failed assertion
+# sets the exit status but leaves the bench's own verdict alone.
 # Inputs left undriven and bus contention show as X here, where Verilator resolves them to 0.
 
 include tb/bench.mk
@@ -25,9 +27,10 @@ bench4: $(BENCH_DATA)
 	@mkdir -p $(SIM4_BUILD); fail=0; for run in $(BENCH_RUNS); do \
 	  $(POPPY) sim $(SIM4_FLAGS) $(KIT_MODELS) $(SIM4_RTL) $(SIM4_BENCH) +test=$$run +period_ns=$(BENCH_PERIOD) \
 	    > $(SIM4_BUILD)/$$run.log 2>&1; \
+	  status=$$?; \
 	  last=$$(tail -1 $(SIM4_BUILD)/$$run.log); \
-	  printf '%-12s %s\n' $$run "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	  printf '%-12s %s, exit %s, %s assertion failures\n' $$run "$$last" $$status $$(grep -c ProcAssertFail $(SIM4_BUILD)/$$run.log); \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
 # the MBIST defect runs of tb/bench.mk, on the RTL or on a netlist (SIM4_NETLIST) with the kit's
@@ -40,10 +43,11 @@ bench4-defects: $(BENCH_DATA)
 	  start=$$(date +%s.%N); \
 	  $(POPPY) sim $(SIM4_FLAGS) $(KIT_MODELS) $(SIM4_DESIGN) $(SIM4_BENCH) $(SIM4_DEFECT) \
 	    +test=$$run +period_ns=$(BENCH_PERIOD) > $(SIM4_BUILD)/$$run.log 2>&1; \
+	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  last=$$(tail -1 $(SIM4_BUILD)/$$run.log); \
-	  printf '%-18s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	  printf '%-18s %6.1f s  %s, exit %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last" $$status; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
 # the defect runs on each netlist of SIM4_NETLISTS (label:file) from each start of SIM4_STARTS,
