@@ -251,8 +251,39 @@ for all three copies, with BENCH PASS, PASS and FAIL (8 errors). In each of them
 1.0's RTL and testbench alike, it also reported 4 failures of the ``data_ready_registered``
 assertion of ``nsq_buffer`` (at 139, 222, 229 and 521 us) and exited with status 1, which the
 bench's own verdict does not show. The two-state build with assertions on raised none on the
-patched copy's powerup run. The cause was not looked into. The other eleven runs were not
-run in that simulator after this change.
+patched copy's powerup run.
+
+Four-state assertion failures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/sim.mk`` now fails a four-state run whose simulator exits with a status other than 0,
+as well as one whose last line is not BENCH PASS. All twelve runs were then made with
+``make -f tools/sim.mk bench4`` on CPUs 12 to 14 (60 s), once on release 1.0's RTL and testbench
+and once on the patched copy (``SIM4_SRC=build/rev2/src``). Every run ends with BENCH PASS, and
+six exit with status 1 on failures of ``data_ready_registered`` alone:
+
+============ ================ ==================
+Run          release 1.0      patched copy
+============ ================ ==================
+powerup      4                4
+interleave   3                3
+errors       2                2
+reset_core   2                2
+reset_tap    4                4
+resets_all   1                2
+============ ================ ==================
+
+The other six runs exit with status 0. A copy of ``nsq_buffer.sv`` whose assertion prints its
+sampled operands on failure (not committed) gave the same state in all 16 failures of the six
+runs on release 1.0's RTL: ``hw_valid`` 1, ``pack_pos`` 0, ``pack_open`` 0, and the length
+of the packing slot in ``prog_length`` unknown, so ``pack_word_end`` and ``data_ready`` are X.
+The slot's length has not been written since reset, and the two-state simulator starts it at
+0, where the assertion holds. While ``pack_open`` is 0, ``pack_take`` is 0 whatever
+``data_ready`` holds, and the X reached no checked output in any run, since every run still
+passes every check of the bench. In silicon the entry holds some value, so the assertion can
+fail there too. The RTL is release 1.0's and stays as it is. ``bench4`` therefore fails on
+these six runs, a listed miss of the four-state bench, which is part of neither CI nor
+``make signoff``. The MBIST defect runs, which are in ``make signoff``, exit with status 0.
 
 Sign-off steps
 ~~~~~~~~~~~~~~
