@@ -348,8 +348,10 @@ check-rb-steps:
 	  grep -h '^checks: R/B# steps' $(REV2_RB_CASES)/two_late/bench/powerup.log; echo "PASS case two_late: seen to fail"
 
 # the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
-# checks on both final databases, revision 2's MBIST defect runs, the BSDL of both revisions, and
-# revision 2's hand-off views; everything runs whatever a verdict, and any failure fails the target
+# checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the spare
+# check's hole case and revision 2's spare case, the BSDL of both revisions, and revision 2's
+# hand-off views with the rewired registers' timing; everything runs whatever a verdict, and any
+# failure fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 signoff: gds rev2-gds rev2-src rev2-synth
@@ -359,6 +361,9 @@ signoff: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) -k --no-print-directory checks CHECK_RESULTS=$(REV2_RESULTS) CHECK_DB=$(REV2_RESULTS)/6_final.odb \
 	  CHECK_SYNTH=$(REV2_NETLIST) CHECK_BUILD=build/checks/rev2 || verdict=1; \
 	$(MAKE) --no-print-directory rev2-defects || verdict=1; \
+	$(MAKE) --no-print-directory check-rb-steps || verdict=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk case-spare || verdict=1; \
+	$(MAKE) --no-print-directory case-rev2-spares || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff rev2-endpoints || verdict=1; \
 	exit $$verdict
