@@ -248,10 +248,11 @@ $(REV2_NETLIST): $(STAMPS)/rev2_synth
 
 rev2-eco: $(REV2_RESULTS)/6_final.odb
 $(STAMPS)/rev2_eco: FORCE
-	@$(STAMP) $@ flow/eco_rev2.tcl
+	@$(STAMP) $@ flow/eco_rev2.tcl flow/eco_route_held.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl
 $(REV2_RESULTS)/6_1_fill.odb: $(STAMPS)/rev2_eco $(ECO_RESULTS)/6_final.odb
 	$(FLOW) run FLOW_VARIANT=rev2 CORNERS=slow REV2_START=$(ECO_RESULTS)/6_final.odb \
-	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2
+	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2 \
+	  ECO_ROUTE_TCL=$(CURDIR)/flow/eco_route_held.tcl
 $(REV2_RESULTS)/6_final.odb: $(REV2_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=rev2 do-6_report
 

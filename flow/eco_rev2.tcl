@@ -100,8 +100,6 @@ foreach net [$block getNets] {
   dict set before [$net getName] [wire_signature $net]
 }
 
-global_route -start_incremental
-
 # the spares and their tie nets are dont_touch, so that no repair takes them: each edited cell
 # and net is released for its edit and held again after it
 set held {}
@@ -134,19 +132,9 @@ foreach edit $edits {
   utl::info FLW 985 "rev2: $inst_name/$pin $old -> $new"
 }
 
-# only the nets whose pins changed lose their wires
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# only the nets whose pins changed are routed again, below Metal5
 utl::info FLW 986 "rev2: [dict size $touched] nets routed again: [join [lsort [dict keys $touched]] {, }]"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_rev2_drc.rpt -droute_end_iter 64 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+source $::env(ECO_ROUTE_TCL)
 
 # the router's count of changed wires, the edited nets apart
 set others {}
