@@ -63,42 +63,142 @@ Rewired existing cells: ``_45660_`` at (1,368.0, 1,338.1); ``_51211_`` at (1,403
 Routing
 -------
 
-The script disconnects and connects the pins, destroys the wires of the 20 nets whose pins
-changed (``_05460_``, ``_19088_``, ``_19089_``, ``_19101_``, ``_19215_``, ``_19221_``,
-``_24502_``, ``_24641_``, ``_24642_``, ``_24643_``, the four new nets ``rev2_reply_data_*``, the
-tie nets of both groups and both ``u_rb_sync.q``), and routes them again by incremental global
-route and detailed route. The router ended with 0 violations, and the script's own count found
-no other net whose wires changed. Filler and decap cells stay where they were; no cell is added,
-removed, moved or resized. The final stages, the sealed GDS, the top-metal fill by the kit's
-script and the project's own fill of Metal1 to Metal5, Activ and GatPoly then run as for
-release 1.0.
+The script disconnects and connects the pins and then routes the 20 nets whose pins changed
+(``_05460_``, ``_19088_``, ``_19089_``, ``_19101_``, ``_19215_``, ``_19221_``, ``_24502_``,
+``_24641_``, ``_24642_``, ``_24643_``, the four new nets ``rev2_reply_data_*``, the tie nets of
+both groups and both ``u_rb_sync.q``) again with Metal4 as the top layer, so that Via4 and Metal5
+keep release 1.0's masks (flow/eco_route_held.tcl). Filler and decap cells stay where they were;
+no cell is added, removed, moved or resized. The final stages, the sealed GDS, the top-metal fill
+by the kit's script and the project's own fill of Metal1 to Metal5, Activ and GatPoly then run
+as for release 1.0.
 
-An attempt to keep Via4 and Metal5 unchanged as well failed: with the detailed router's top
-layer at Metal4 it reported 18,972 violations in its first iteration and 11,933 after the
-fourth, on the existing Metal5 wiring, and it was stopped; with only the global route limited to
-Metal4 the detailed router still put 10 of the nets on Metal5. The revision therefore changes
-Metal1 to Metal5 and Via1 to Via4; Metal1 changes only by the Via1 landings on the pins of the
-rewired and spare cells.
+The router cannot be told to keep other wires: it moves wires of untouched nets to make way,
+FIXED wires and dont_touch do not hold it, and a net with wire above its top layer is routed
+anew. The touched nets are therefore routed in a second, scratch session of the router, read
+from a DEF of the patched database. There every other net is special and its wires are special
+wires, which the router treats as fixed metal. The scratch session routes the touched nets by
+global route and detailed route on Metal2 to Metal4, and their new wires are written back into
+the patched database, which the later stages use as before. The script stops if a new wire lies
+above Metal4.
+
+Three of the touched nets had Metal5 in release 1.0: ``_19101_``, ``_19215_`` and ``_19221_``,
+the read mux outputs that fed reply_data[1], [18] and [19]. Each keeps the part of its old wire
+from its driver to its Metal5 wire, with the Metal4 segment on which the far Via4 lands, and
+loses the rest, which led to the flip-flop that the spare cell now feeds. These stubs end open
+next to the flip-flops and add about 1,190 um of wire to the three nets, which stay connected to
+their drivers. Routing on from the open ends of the stubs was tried as well. The new sinks then
+reached their driver's diffusion only through Metal5, and the antenna check found one violation
+on each of the three nets, so that variant was dropped.
+
+Earlier attempts
+----------------
+
+=======  =================================================  ==========================================
+Attempt  Method                                             Result
+=======  =================================================  ==========================================
+1        detailed route with top layer Metal4 on the        18,972 violations in the first iteration,
+         routed database                                    11,933 after the fourth, on the existing
+                                                            Metal5 wiring; stopped
+2        only the global route limited to Metal4            10 of the nets still on Metal5
+3        scratch session from DEF, other nets special,      0 violations, Via4 and Metal5 unchanged
+         old Metal5 wire kept as stubs
+=======  =================================================  ==========================================
+
+Both earlier attempts ran in the ECO session on the routed database. The first failed because the
+router routes every net with wire above its top layer anew, and the second because the detailed
+router does not keep to the guides of the global route.
 
 Frozen check
 ------------
 
 The revision 2 configuration's frozen table starts from release 1.0's final layout as make
 rebuilds it and keeps base_layers, placement, ports, pins, pin_order, outline and clock_tree,
-with TopVia1, TopMetal1, TopVia2 and TopMetal2 as unchanged layers. A run of that check alone
-with every metal and via layer listed (``--only frozen``, output not kept) gave the changes by
-layer: Metal1 13, Via1 13, Metal2 20, Via2 19, Metal3 19, Via3 12, Metal4 12, Via4 10,
-Metal5 10, and 0 on the four top layers.
+with Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 as unchanged layers.
 
-In the release 1.1 run the frozen check passed 11 of 11 items (the seven kept items and the
-four top layers), and the goals read cells_added 0, cells_removed 0, cells_resized 0,
-cells_moved 0 and nets_rerouted 20.
+Held masks run
+--------------
+
+The held-mask layout was built in one working tree at commit ad28ece with ``make rev2-eco`` and
+``make rev2-gds`` (4 threads on 4 cores), and judged by ``signoff run signoff/nandseq_rev2.toml
+--only frozen,lvs --out build/so/masks_frozen -j 4`` and ``--only routing,antenna,drc --out
+build/so/masks_layout -j 4``. Make rebuilt release 1.0 from synthesis on in that tree, and
+its final DEF, the frozen check's start, equals that of an earlier build byte for byte. The ECO
+stage took 22 s with its final
+report, the scratch session 7.6 s of it (detailed route 5.7 s), the GDS with fill 12 minutes,
+frozen 170 s and LVS 1,961 s.
+
+The scratch session held 41,744 nets with 729,171 shapes and routed 20. The detailed router
+reported 1 violation (a Metal2 short) in iterations 0 to 2 and 0 in iteration 3; its antenna
+step found 1 violation and cured it with one jumper, and the route ended with 0 violations and
+an empty report. The new wire is 3,820 um: 43 um on Metal2, 2,158 on Metal3, 1,618 on Metal4,
+none above. The ECO session's antenna check found 0 net and 0 pin violations, and its count of
+other nets with changed wires (FLW-0987) read 0::
+
+   [INFO FLW-0994] rev2: _19101_ keeps 12 of 17 wire pieces, 3 above Metal4
+   [INFO FLW-0994] rev2: _19215_ keeps 16 of 21 wire pieces, 9 above Metal4
+   [INFO FLW-0994] rev2: _19221_ keeps 12 of 17 wire pieces, 5 above Metal4
+   held routing: 41744 nets held, 20 routed, pieces by layer and via: Metal2 88 Metal3 130
+   Metal4 66 Via1_XY 40 Via1_YY 37 Via2_YX 76 Via3_XX 2 Via3_XY 62
+   [INFO FLW-0987] rev2: 0 other nets with changed wires
+
+The frozen check passed 13 of 13 items, with 0 changes on Via4 and Metal5, and the goals read
+cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 20. LVS passed
+24 of 24 items (210,891 instances, 42,508 nets, 76 ports, 0 opens, 0 shorts). A run of the frozen
+check alone with every metal and via layer listed, from a configuration copy that was not kept,
+gave the changes by layer:
+
+==========  ============================  ==========================
+Layer       release 1.1 run (up to        held masks run
+            Metal5)
+==========  ============================  ==========================
+Metal1      13                            18
+Via1        13                            18
+Metal2      20                            20
+Via2        19                            19
+Metal3      19                            19
+Via3        12                            15
+Metal4      12                            15
+Via4        10                            0
+Metal5      10                            0
+top four    0                             0
+==========  ============================  ==========================
+
+The stubs and the longer routes below Metal5 cost wire and some of the changed paths' margin, at
+the slow corner on the router's own extraction in the ECO stage:
+
+===================================  ====================  ====================
+Figure                               release 1.1 run       held masks run
+===================================  ====================  ====================
+setup, reply_data[18], [19]          +4.18, +4.41 ns       +3.20, +3.35 ns
+setup, reply_data[1], [0]            +4.03, +3.99 ns       +2.76, +3.98 ns
+hold, reply_data[18], [19]           +1.16, +1.11 ns       +1.22, +1.22 ns
+hold, reply_data[1], [0]             +1.18, +1.36 ns       +1.38, +1.37 ns
+setup, IDCODE bits 28 and 29         +20.56, +20.37 ns     +20.55, +20.38 ns
+hold, IDCODE bits 28 and 29          +0.44, +0.58 ns       +0.43, +0.57 ns
+wire of the 20 nets                  3,895 um              5,053 um
+wire length, all signal nets         2,829,858 um          2,831,016 um
+===================================  ====================  ====================
+
+The wire lengths are the sums of the segments in each final DEF. ``_19101_``, ``_19215_`` and
+``_19221_`` are 747, 653 and 626 um long, against 447, 378 and 411 um in release 1.0.
+
+The second run passed all three checks. Routing passed 5 of 5 items in 1,475 s: 0 of 41,836
+signal nets open, 0 shorts, 0 rule violations. Antenna found 0 nets over a rule (59 s). DRC
+with the main rules and density passed 3 of 3 items in 2,082 s, with 0 markers of 591 rules
+outside the kit's black boxes, where the 1,212 markers at the bond pads are not counted, as in
+every run::
+
+   PASS  routing      5 of 5 items passed, 1475 s
+   PASS  antenna      1 of 1 items passed, 59 s
+   PASS  drc          3 of 3 items passed, 2082 s
+   figures: ... router_violations=0 drc_violations=0
 
 Before and after
 ----------------
 
 Both from the release 1.1 run, which timed release 1.0 and revision 2 on the same machine
-(runs/signoff_release11.rst has the full table).
+(runs/signoff_release11.rst has the full table), on revision 2's earlier routing up to Metal5.
+The held masks run above did not repeat timing, drop or the extra rules.
 
 ===============================  ====================  ====================
 Figure                           release 1.0           revision 2
@@ -112,11 +212,6 @@ LVS                              24 of 24 items        24 of 24 items
 wire length                      2,827,894 um          2,829,858 um
 ===============================  ====================  ====================
 
-The changed paths have margin: at the slow corner on the router's own extraction in the ECO
-stage, setup slack at reply_data[18], [19], [1] and [0] is +4.18, +4.41, +4.03 and +3.99 ns
-and hold +1.16, +1.11, +1.18 and +1.36 ns; at IDCODE bits 28 and 29 setup is +20.56 and
-+20.37 ns on the 50 ns TCK and hold +0.44 ns at bit 28.
-
 Function: sign-off's equiv proves the ECO's netlist equal to the patched RTL's synthesized
 netlist register by register, and rtl proves it equal to the patched RTL, both with scan_en
 and test_mode at 0. The patched testbench passes its twelve runs on the patched RTL (bench,
@@ -127,6 +222,7 @@ branches.
 Extra DRC rules
 ---------------
 
+This run was made on revision 2's earlier routing up to Metal5, before the held masks run.
 The kit's extra rules ran once on revision 2's GDS, with the main rules and density, from
 ``signoff/nandseq_rev2_extra.toml`` (the revision 2 configuration with ``extra_rules = true``)
 and its own folder: ``signoff run signoff/nandseq_rev2_extra.toml --only drc --out
@@ -146,6 +242,13 @@ black boxes to the check, as in every other DRC run.
 
 Failed or not checked
 ---------------------
+
+- The three stubs end open. The router's own wiring check counts 38 dead ends on the held-mask
+  database, all on ``_19101_``, ``_19215_`` and ``_19221_``, and none on release 1.0's. No check
+  of the sign-off command judges dead ends.
+- Timing, drop, power, equivalence, gate-level simulation and the extra DRC rules were not run
+  again on the held-mask layout; the figures of those rows and sections are from the release
+  1.1 run on the routing up to Metal5. The ECO stage's own timing of the changed paths is above.
 
 - The spare-cell check fails on revision 2: 265.8 um from clkbuf_leaf_6__00487_ at (1,217,
   1,348) um to the nearest complete unused group, against 250 um, since the two groups taken

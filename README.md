@@ -19,7 +19,7 @@ Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] an
 channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
 as a metal-only ECO on release 1.0's routed database, whose masks are taken as taped out: five
 spare cells of two groups and four rewired existing pins, 20 nets routed again, no cell added,
-removed, moved or resized, and TopMetal1, TopMetal2 and their vias unchanged
+removed, moved or resized, and Metal5, TopMetal1, TopMetal2 and the vias below each unchanged
 (runs/eco_rev2.rst). Release 1.0 stays described and buildable: `make gds` builds it exactly.
 
 RTL freeze is declared at commit 71f551c. The outline is fixed from then on: a 2,640 um square
@@ -80,7 +80,7 @@ the project's own checks in it (`checks`), unless the last column names another 
 | Seal ring, metal fill, DRC without waiver | no marker | 591 rules with density, 0 markers | met | release |
 | LVS on the final GDS | clean | 24 of 24 items, 210,891 instances | met | release |
 | Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass; equivalence against the patched RTL's netlist, rtl against the patched RTL | met | release |
-| Metal-only change (frozen check) | no cell added, removed, moved or resized; TopMetal1, TopMetal2 and their vias unchanged | 0, 0, 0, 0; 20 nets rerouted; 11 of 11 items (runs/eco_rev2.rst) | met | release |
+| Metal-only change (frozen check) | no cell added, removed, moved or resized; Metal5, TopMetal1, TopMetal2 and the vias below each unchanged | 0, 0, 0, 0; 20 nets rerouted; 13 of 13 items (runs/eco_rev2.rst) | met | held masks run |
 | The kit's extra DRC rules | no marker | 292 rules of the maximal set, 0 markers, on revision 2's GDS (runs/eco_rev2.rst) | met | own --only drc run |
 | Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL; 26 of 30 and 19 of 20; 98.4% lines, 96.9% branches | met | release |
 | Electrical limits | Liberty's and the SDC's | 33 inout-port pins over, where the board driver and load share a net | open, `tool:` | release |
