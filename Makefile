@@ -261,7 +261,7 @@ $(REV2_NETLIST): $(STAMPS)/rev2_synth
 
 rev2-eco: $(REV2_RESULTS)/6_final.odb
 $(STAMPS)/rev2_eco: FORCE
-	@$(STAMP) $@ flow/eco_rev2.tcl flow/eco_spare_choice.tcl
+	@$(STAMP) $@ flow/eco_rev2.tcl flow/eco_spare_choice.tcl flow/eco_route_held.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl
 $(REV2_RESULTS)/6_1_fill.odb: $(STAMPS)/rev2_eco $(ECO_RESULTS)/6_final.odb
 	$(FLOW) run FLOW_VARIANT=rev2 CORNERS=slow REV2_START=$(ECO_RESULTS)/6_final.odb \
 	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2
@@ -278,11 +278,11 @@ case-rev2-spares: $(ECO_RESULTS)/6_final.odb
 	REV2_SPARE_CANDIDATES="spare_27 spare_28" $(FLOW) run FLOW_VARIANT=rev2_spare_case CORNERS=slow REV2_START=$< \
 	  ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc RUN_SCRIPT=$(CURDIR)/flow/eco_rev2.tcl RUN_LOG_NAME_STEM=5_5_rev2 \
 	  > $(REV2_CASE)/eco.log 2>&1 || { tail -5 $(REV2_CASE)/eco.log; echo "FAIL case rev2 spares: the stage stopped"; exit 1; }
-	grep -h 'FLW-0993' $(REV2_CASE)/eco.log || { echo "FAIL case rev2 spares: the stage printed no miss"; exit 1; }
+	grep -h 'FLW-0978' $(REV2_CASE)/eco.log || { echo "FAIL case rev2 spares: the stage printed no miss"; exit 1; }
 	$(MAKE) --no-print-directory -f scripts/checks.mk check-spare CHECK_BUILD=$(REV2_CASE)/check \
 	  CHECK_DB=$(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/rev2_spare_case/6_1_fill.odb > $(REV2_CASE)/check.log 2>&1 \
 	  && { cat $(REV2_CASE)/check.log; echo "FAIL case rev2 spares: the check passed"; exit 1; }; \
-	stage=$$(grep -h 'FLW-0993' $(REV2_CASE)/eco.log | sed 's/.*the best leaves \([0-9.]*\) um.*/\1/'); \
+	stage=$$(grep -h 'FLW-0978' $(REV2_CASE)/eco.log | sed 's/.*the best leaves \([0-9.]*\) um.*/\1/'); \
 	check=$$(grep -h '^FAIL spare cells' $(REV2_CASE)/check.log | sed 's/.*largest distance \([0-9.]*\) um.*/\1/'); \
 	grep -h '^FAIL spare cells' $(REV2_CASE)/check.log; \
 	[ -n "$$stage" ] && [ "$$stage" = "$$check" ] || { echo "FAIL case rev2 spares: the stage gives '$$stage' um, the check '$$check' um"; exit 1; }; \

@@ -129,7 +129,7 @@ proc choose_spare_groups {block} {
     }
   }
   if {[dict size $candidates] < 2} {
-    utl::error FLW 990 "rev2: [dict size $candidates] spare groups can serve the edits, two are needed"
+    utl::error FLW 975 "rev2: [dict size $candidates] spare groups can serve the edits, two are needed"
   }
 
   # each cell's three nearest counted groups; the cells taken from a group are counted from the
@@ -173,7 +173,7 @@ proc choose_spare_groups {block} {
     foreach name $pins {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
-        utl::error FLW 991 "rev2: no instance $name"
+        utl::error FLW 976 "rev2: no instance $name"
       }
       set box [$inst getBBox]
       lappend places [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -228,10 +228,10 @@ proc choose_spare_groups {block} {
   lassign $best key a b worst reach
   set label_a [dict get $candidates $a]
   set label_b [dict get $candidates $b]
-  utl::info FLW 992 [format "rev2: %d candidate groups, %d pairs; %s (bit 18) and %s (bits 19, 1, 0) leave a largest distance of %.1f um (limit %.0f) and lie %.1f um from the edited cells" \
+  utl::info FLW 977 [format "rev2: %d candidate groups, %d pairs; %s (bit 18) and %s (bits 19, 1, 0) leave a largest distance of %.1f um (limit %.0f) and lie %.1f um from the edited cells" \
     [dict size $candidates] [expr {[dict size $candidates] * ([dict size $candidates] - 1)}] $label_a $label_b $worst $limit $reach]
   if {$worst > $limit} {
-    utl::warn FLW 993 [format "rev2: no pair of spare groups keeps every cell within %.0f um; the best leaves %.1f um, and the spare check will fail" $limit $worst]
+    utl::warn FLW 978 [format "rev2: no pair of spare groups keeps every cell within %.0f um; the best leaves %.1f um, and the spare check will fail" $limit $worst]
   }
   return [list $label_a $label_b $worst]
 }
