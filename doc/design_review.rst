@@ -392,3 +392,104 @@ command's documentation.
      - The interface gives a bound of 3 ``clk`` cycles and the sampling edge; the testbench
        judges reads sent after R/B# has held a level for longer than the bound.
      - patched testbench on the patched RTL, its synthesized netlist and the ECO's netlist
+
+Release 1.2
+-----------
+
+The plan of release 1.2, which finishes revision 2 for hand-off, was reviewed before the work
+started, by reading the design, its scripts, its run records and the sign-off command's
+documentation. Rows S1 to S5 come from that review. Rows S6 to S11 are the items that the plan
+itself set out to close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare rule that stops the ECO stage when no set of groups keeps every cell within
+       250 um leaves no revision 2 database, so there is no sign-off, GDS or hand-off, and no
+       figure for a pending row.
+     - high
+     - The stage goes on with the pair that leaves the smallest largest distance and prints that
+       distance. A miss stays pending with that figure.
+     - ``make case-rev2-spares`` (candidates limited to two grid neighbours); check-spare on
+       revision 2
+   * - S2
+     - A third attempt to keep Metal5 and Via4 by route guides, fixed wires or spare placement
+       repeats what already failed. Guides were limited in the second attempt, fixed wires and
+       dont_touch do not hold the router, and lowering the top layer on a routed database stops
+       at the old guides.
+     - medium
+     - Hold whole masks in a scratch session read from the DEF, with the held nets special,
+       route the changed nets with Metal4 on top, and splice their wiring into the patched
+       database.
+     - frozen check of revision 2 with Via4 and Metal5 among the held layers
+   * - S3
+     - The bench cannot change R/B# at a known cycle before the REG_READ sampling edge. That
+       edge lies behind the receive crossing from ``host_rx_clk``, the interface gave no latency
+       from pin to decoder, and the bench may not probe inside the design.
+     - high
+     - The interface gives the receive latency from pin to decoder as a range of ``clk``
+       cycles. The check judges the STATUS bit against the bound plus that range, and the record
+       says what the bench still cannot see.
+     - the R/B# steps of the powerup run on the patched RTL, and ``make check-rb-steps``
+   * - S4
+     - A bad copy with one more synchronizer stage can still meet the 3-cycle bound, so a check
+       that is true to the interface must pass it.
+     - medium
+     - The bad copy is slower than the bound by the least margin that the check claims to see.
+       A copy that meets the bound runs as a boundary case that must pass.
+     - ``make check-rb-steps``: a copy one cycle over the bound fails, one within it passes
+   * - S5
+     - The first spare failing case (a grid with a hole) cannot fail on the placed database
+       either, because the flow puts its own groups into the hole before that stage.
+     - medium
+     - The case first removes the flow's groups with a cell inside the hole, then adds its grid.
+     - ``make -f scripts/checks.mk case-spare`` on the placed database
+   * - S6
+     - The ECO took spare_27 and spare_28, neighbours on the 250 um grid, which left a cell
+       265.8 um from the nearest complete unused group.
+     - medium
+     - The ECO chooses its two groups by rule on the start database, as the spare check counts
+       groups and distance, and takes the pair nearest the edited cells among pairs within
+       250 um.
+     - check-spare on revision 2's database in the release 1.2 run
+   * - S7
+     - Revision 2 changed nine masks (Metal1 to Metal5, Via1 to Via4), and two attempts to keep
+       Metal5 and Via4 failed.
+     - medium
+     - The touched nets are routed in a scratch session read from the DEF, with every other net
+       held as special wires and Metal4 on top. The three touched nets that had Metal5 keep
+       that part of their old wire as a stub from the driver, which ends open.
+     - frozen check of revision 2 in the release 1.2 run (Via4 and Metal5 held)
+   * - S8
+     - The four MBIST defect runs had last run on the layout of the second whole sign-off, not on
+       release 1.0's or revision 2's final netlist, and the four-state bench could not take the
+       patched copy.
+     - high
+     - The four-state bench takes a patched copy. ``make rev2-defects`` runs the four defect
+       runs on revision 2's synthesized and final netlists, from X, a random start and all
+       ones, inside ``make signoff``.
+     - ``make rev2-defects`` in the release 1.2 run
+   * - S9
+     - The patched bench could not tell an R/B# synchronizer up to about 8 cycles slower than the
+       3-cycle bound.
+     - medium
+     - See S3 and S4.
+     - the R/B# steps of the powerup run, and ``make check-rb-steps``
+   * - S10
+     - The spare hole case passed on the final database and could not fail on the placed one.
+     - medium
+     - See S5.
+     - ``make -f scripts/checks.mk case-spare``
+   * - S11
+     - Records stated as open what the release 1.1 run had settled, among them that the hand-off
+       takes release 1.0's BSDL and that bscan was not repeated on revision 2.
+     - low
+     - Each overtaken statement now names the run that stands.
+     - the run records and documents as changed for release 1.2
