@@ -103,6 +103,14 @@ foreach net [$block getNets] {
   dict set before [$net getName] [wire_signature $net]
 }
 
+# REV2_HELD_MASKS=1 routes the touched nets below Metal5 in a scratch session
+# (flow/eco_route_held.tcl). Its stubs of old Metal5 wire leave two weak drivers over the slow
+# corner's slew limit, so the default routes the touched nets again on every layer.
+set held_masks [expr {[info exists ::env(REV2_HELD_MASKS)] && $::env(REV2_HELD_MASKS) eq "1"}]
+if {!$held_masks} {
+  global_route -start_incremental
+}
+
 # the spares and their tie nets are dont_touch, so that no repair takes them: each edited cell
 # and net is released for its edit and held again after it
 set held {}
@@ -135,9 +143,21 @@ foreach edit $edits {
   utl::info FLW 985 "rev2: $inst_name/$pin $old -> $new"
 }
 
-# only the nets whose pins changed are routed again, below Metal5
+# only the nets whose pins changed are routed again
 utl::info FLW 986 "rev2: [dict size $touched] nets routed again: [join [lsort [dict keys $touched]] {, }]"
-source [file join [file dirname [info script]] eco_route_held.tcl]
+if {$held_masks} {
+  source [file join [file dirname [info script]] eco_route_held.tcl]
+} else {
+  foreach name [lsort [dict keys $touched]] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_rev2_drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
 
 # the router's count of changed wires, the edited nets apart
 set others {}

@@ -16,8 +16,8 @@ extra_rules = false
 [frozen]
 start = "build/nandseq/flow/results/ihp-sg13g2/nandseq/eco/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the ECO routes the 20 nets whose pins changed again on Metal2 to Metal4 and lands Via1 on the Metal1 pins of the spare and rewired cells, so Metal1 to Metal4 and Via1 to Via3 change, with their fill; the three nets that had Metal5 keep that part of their old wire, so Via4 and Metal5 keep release 1.0's masks, as do the top metals and their vias, which carry the power grid and the pads"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the ECO routes the 20 nets whose pins changed again on Metal2 to Metal5 and lands Via1 on the Metal1 pins of the spare and rewired cells, so Metal1 to Metal5 and Via1 to Via4 change, with their fill; the top metals and their vias, which carry the power grid and the pads, keep release 1.0's masks"
 
 # a metal-only change: no cell added, removed, moved or resized; the rerouted nets are counted
 [[goal]]
