@@ -8,7 +8,7 @@ and only metal and via layers change. Release 1.0's RTL, testbench and flow stay
 ``make gds`` still builds release 1.0, and the revision lives in the patches eco/rev2_rtl.patch
 and eco/rev2_tb.patch, which ``make rev2-src`` applies to a copy under build/rev2/src.
 
-Every figure below comes from the release 1.1 run (runs/signoff_release11.rst) unless it names
+Every figure below comes from the release 1.2 run (runs/signoff_release12.rst) unless it names
 another run.
 
 The change in the netlist
@@ -24,14 +24,14 @@ and evaluating the decode nets over all 256 addresses.
 ============================  ===================================================================
 Bit                           Edit (flow/eco_rev2.tcl)
 ============================  ===================================================================
-STATUS[18]                    spare_28_mux2: A0 the old bit 18, A1 channel 0's
+STATUS[18]                    group A's mux2: A0 the old bit 18, A1 channel 0's
                               ``u_rb_sync.q``, S the STATUS decode; its output drives
                               reply_data[18]/D
-STATUS[19]                    spare_27_mux2, the same with channel 1's ``u_rb_sync.q``
-ID bit 1 (0 to 1)             spare_27_inv inverts the old bit 1, spare_27_nand2 takes it and the
+STATUS[19]                    group B's mux2, the same with channel 1's ``u_rb_sync.q``
+ID bit 1 (0 to 1)             group B's inv inverts the old bit 1, its nand2 takes it and the
                               complement of the ID decode: old bit 1 OR ID selected
 ID bit 0 (1 to 0)             input B1 of ``_45660_`` (sg13g2_a21oi_1), which carried the ID
-                              decode into bit 0, moves to the tie-low net spare_27_low0
+                              decode into bit 0, moves to group B's tie-low net ``low0``
 IDCODE bits 28 and 29         the capture term moves from bit 28 to bit 29 by rewiring four
                               existing pins: dr_shift[28]/D and dr_shift[29]/D swap their nets,
                               the inverter ``_51213_`` takes bit 28's hold and shift terms and the
@@ -42,16 +42,47 @@ IDCODE bits 28 and 29         the capture term moves from bit 28 to bit 29 by re
 The script checks every old connection before it changes anything, so a database with other
 names stops the stage.
 
+Choice of spare groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO takes two spare groups: group A gives the mux2 of STATUS[18], and group B the mux2 of
+STATUS[19], the inv and nand2 of ID bit 1 and the tie-low of ID bit 0. The stage chooses them
+on the start database (flow/eco_spare_choice.tcl), counting groups, used cells and distance as
+the spare check does: spares within 25 um of each other form a group, only complete groups count,
+a candidate must hold the cells tied as the flow ties them, and the cells taken count as cells
+of the design. For every ordered pair of candidates it finds the largest distance from a
+standard cell to the nearest complete unused group. Among the pairs within 250 um it takes the
+one whose groups lie nearest the edited registers (reply_data[18] for A, reply_data[19], [1] and
+``_45660_`` for B). With no pair within 250 um it takes the pair with the smallest largest
+distance, prints that distance and goes on, so that revision 2 is still built, signed off and
+handed off with a pending miss. ``REV2_SPARE_CANDIDATES`` limits the candidates::
+
+   [INFO FLW-0977] rev2: 112 candidate groups, 12432 pairs; spare_18 (bit 18) and spare_27
+     (bits 19, 1, 0) leave a largest distance of 234.8 um (limit 250) and lie 669.5 um from
+     the edited cells
+
+Release 1.1's ECO had taken spare_27 and spare_28 by name. They lie one above the other on the
+250 um grid at x = 1,202 um, so a cell between them was left 265.8 um from the nearest unused
+group. ``make case-rev2-spares`` runs the stage with the candidates limited to those two
+groups. The stage must go on, print the miss, and leave a database that the spare check fails
+by the same figure::
+
+   [WARNING FLW-0978] rev2: no pair of spare groups keeps every cell within 250 um; the best
+     leaves 265.8 um, and the spare check will fail
+   FAIL spare cells: largest distance 265.8 um (limit 250), unused spare area 2.11% (at least
+     2.0%), 5 used spares in 2 groups, 0 incomplete groups, .../rev2_spare_case/6_1_fill.odb
+   PASS case rev2 spares: the stage printed the miss and the spare check failed at 265.8 um
+
 Spare cells and places (um, lower left)
 
 ===================  ==================  ====================================================
 Cell                 Place               Use
 ===================  ==================  ====================================================
+spare_18_mux2        (967.7, 971.5)      STATUS[18]
 spare_27_tie0        (1,201.0, 1,220.9)  its net spare_27_low0 also ties ``_45660_``/B1
 spare_27_nand2       (1,204.8, 1,220.9)  ID bit 1
 spare_27_inv         (1,210.6, 1,220.9)  ID bit 1
 spare_27_mux2        (1,217.3, 1,220.9)  STATUS[19]
-spare_28_mux2        (1,217.3, 1,474.2)  STATUS[18]
 ===================  ==================  ====================================================
 
 Rewired existing cells: ``_45660_`` at (1,368.0, 1,338.1); ``_51211_`` at (1,403.0, 457.4);
@@ -66,32 +97,17 @@ Routing
 The script disconnects and connects the pins and then routes the 20 nets whose pins changed
 (``_05460_``, ``_19088_``, ``_19089_``, ``_19101_``, ``_19215_``, ``_19221_``, ``_24502_``,
 ``_24641_``, ``_24642_``, ``_24643_``, the four new nets ``rev2_reply_data_*``, the tie nets of
-both groups and both ``u_rb_sync.q``) again with Metal4 as the top layer, so that Via4 and Metal5
-keep release 1.0's masks (flow/eco_route_held.tcl). Filler and decap cells stay where they were;
-no cell is added, removed, moved or resized. The final stages, the sealed GDS, the top-metal fill
-by the kit's script and the project's own fill of Metal1 to Metal5, Activ and GatPoly then run
-as for release 1.0.
+spare_18 and spare_27 and both ``u_rb_sync.q``) again on Metal2 to Metal5, by an incremental
+global route and a detailed route in the ECO session. Filler and decap cells stay where they
+were, and no cell is added, removed, moved or resized. The final stages, the sealed GDS, the
+top-metal fill by the kit's script and the project's own fill of Metal1 to Metal5, Activ and
+GatPoly then run as for release 1.0. Metal1 to Metal5 and Via1 to Via4 change.
 
-The router cannot be told to keep other wires: it moves wires of untouched nets to make way,
-FIXED wires and dont_touch do not hold it, and a net with wire above its top layer is routed
-anew. The touched nets are therefore routed in a second, scratch session of the router, read
-from a DEF of the patched database. There every other net is special and its wires are special
-wires, which the router treats as fixed metal. The scratch session routes the touched nets by
-global route and detailed route on Metal2 to Metal4, and their new wires are written back into
-the patched database, which the later stages use as before. The script stops if a new wire lies
-above Metal4.
+Holding Metal5 and Via4
+-----------------------
 
-Three of the touched nets had Metal5 in release 1.0: ``_19101_``, ``_19215_`` and ``_19221_``,
-the read mux outputs that fed reply_data[1], [18] and [19]. Each keeps the part of its old wire
-from its driver to its Metal5 wire, with the Metal4 segment on which the far Via4 lands, and
-loses the rest, which led to the flip-flop that the spare cell now feeds. These stubs end open
-next to the flip-flops and add about 1,190 um of wire to the three nets, which stay connected to
-their drivers. Routing on from the open ends of the stubs was tried as well. The new sinks then
-reached their driver's diffusion only through Metal5, and the antenna check found one violation
-on each of the three nets, so that variant was dropped.
-
-Earlier attempts
-----------------
+Each changed mask adds to the cost of a metal revision, so three attempts were made to keep
+Metal5 and Via4 as well:
 
 =======  =================================================  ==========================================
 Attempt  Method                                             Result
@@ -100,23 +116,49 @@ Attempt  Method                                             Result
          routed database                                    11,933 after the fourth, on the existing
                                                             Metal5 wiring; stopped
 2        only the global route limited to Metal4            10 of the nets still on Metal5
-3        scratch session from DEF, other nets special,      0 violations, Via4 and Metal5 unchanged
-         old Metal5 wire kept as stubs
+3        scratch session from DEF, other nets special,      Via4 and Metal5 unchanged, routing, DRC
+         old Metal5 wire kept as stubs                      and LVS clean, but two weak drivers over
+                                                            the slow corner's slew limit
 =======  =================================================  ==========================================
 
-Both earlier attempts ran in the ECO session on the routed database. The first failed because the
+The first two ran in the ECO session on the routed database. The first failed because the
 router routes every net with wire above its top layer anew, and the second because the detailed
 router does not keep to the guides of the global route.
 
-Frozen check
-------------
+The third (``REV2_HELD_MASKS=1``, flow/eco_route_held.tcl) routes the touched nets in a second,
+scratch session of the router, read from a DEF of the patched database. There every other net is
+special and its wires are special wires, which the router treats as fixed metal, and the touched
+nets get a global and a detailed route on Metal2 to Metal4. Their new wires are written back into
+the patched database. Three of the touched nets had Metal5 in release 1.0: ``_19101_``,
+``_19215_`` and ``_19221_``, the read mux outputs that fed reply_data[1], [18] and [19]. Each
+keeps the part of its old wire from its driver to its Metal5 wire, with the Metal4 segment on
+which the far Via4 lands. These stubs end open next to the flip-flops. Routing on from the open
+ends of the stubs was tried as well, and broke the antenna rule on each of the three nets, since
+the new sinks then reach their driver's diffusion only through Metal5.
 
-The revision 2 configuration's frozen table starts from release 1.0's final layout as make
-rebuilds it and keeps base_layers, placement, ports, pins, pin_order, outline and clock_tree,
-with Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 as unchanged layers.
+The stubs stay on weak drivers. In the first release 1.2 run, on commit 21fb59b with the third
+method as the default, the sign-off's electrical check failed at the slow corner in every mode::
 
-Held masks run
---------------
+   spare_18_mux2/A0    2.507400    2.701034   -0.193634 (VIOLATED)
+   _45785_/Y           2.507400    2.700386   -0.192986 (VIOLATED)
+   spare_27_inv/A      2.507400    2.694631   -0.187230 (VIOLATED)
+   _45671_/Y           2.507400    2.694577   -0.187177 (VIOLATED)
+   SIGNOFF FAIL nandseq_rev2 (not signed off): 28 passed; failed: electrical; open: slack
+
+``_45785_`` (sg13g2_nand3_1) drives ``_19215_`` and ``_45671_`` (sg13g2_nand4_1) drives
+``_19101_``. Each now carries its Metal5 stub and a new route to a spare cell, and a metal-only
+change can neither size up these drivers nor take the stub off the net without changing Metal5.
+The rest of that run passed as the second run below, with frozen at 13 of 13 items (Via4 and
+Metal5 held), DRC 0 markers and LVS 24 of 24. The own electrical check read no slew violation
+on that database, since it times the router's extraction without the sign-off's factor of 1.12
+on capacitance at the slow corner. The default therefore stays the route on every layer, and the
+nine masks change.
+
+Third attempt in a working tree
+-------------------------------
+
+The figures of this section come from the third attempt in a working tree, before the spare
+groups were chosen by rule (spare_27 and spare_28 taken).
 
 The held-mask layout was built in one working tree at commit ad28ece with ``make rev2-eco`` and
 ``make rev2-gds`` (4 threads on 4 cores), and judged by ``signoff run signoff/nandseq_rev2.toml

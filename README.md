@@ -125,13 +125,16 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
 | `make gds` | the whole flow to release 1.0's sealed, filled GDS |
-| `make rev2-src`, `rev2-synth`, `rev2-eco`, `rev2-gds`, `rev2-picture` | revision 2: the patched copy of the RTL and testbench (eco/), its synthesis, the metal-only ECO on release 1.0's final database (flow/eco_rev2.tcl), its sealed, filled GDS, and its picture, of which doc/images/routed_rev2.png is a copy |
+| `make rev2-src`, `rev2-synth`, `rev2-eco`, `rev2-gds`, `rev2-picture` | revision 2: the patched copy of the RTL and testbench (eco/), its synthesis, the metal-only ECO on release 1.0's final database (flow/eco_rev2.tcl, which chooses its spare groups by rule; `REV2_HELD_MASKS=1` routes below Metal5, see runs/eco_rev2.rst), its sealed, filled GDS, and its picture, of which doc/images/routed_rev2.png is a copy |
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs, the BSDL check of both revisions, and revision 2's hand-off views with their check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check and the rewired registers' timing at each corner; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
+| `make case-rev2-spares` | revision 2's ECO stage with its spare candidates limited to two grid neighbours: the stage must print the miss and the spare check must fail by the same distance |
+| `make rev2-endpoints` | after `make handoff`: setup and hold at the registers that the ECO rewired, at each corner |
 | `make rev2-defects` | the four MBIST defect runs on revision 2's synthesized and final netlists in the four-state simulator, each from X, a random start and all ones |
 | `make checks check` | the project's own checks on the latest database: scan shift, reset outputs, clock tree, spare cells, decap, electrical and floorplan |
 | `make bsdl`, `make check-bsdl` | the BSDL description of each revision (doc/nandseq.bsd, doc/nandseq_rev2.bsd) from the boundary table, and the check of each against its own RTL and IDCODE sentence and the BSDL parser of urjtag (Debian package urjtag, installed by the target if missing) |
