@@ -67,9 +67,9 @@ twelve runs passed so on d7ef45f in 69 s on CPUs 8 to 11::
 
    taskset -c 8-11 make -f tools/sim.mk bench4 SIM4_SRC=build/rev2/src SIM4_BUILD=build/defects/bench4-rev2
 
-The patch also applies, with offsets and no fuzz, to the testbench at 9c0d519, whose errors run
-has a new check of the idle flags, and that copy's errors and interleave runs passed on the
-patched RTL.
+Since 043d385 the patch applies without offsets to the testbench with the idle-flag check of
+the errors run, and the release 1.1 run on 356caae passed all twelve runs of that copy on the
+patched RTL and on both netlists (release 1.1 record).
 
 The twelve runs took 30.4 and 30.8 s in two passes, against 35.3 and 34.1 s for release 1.0's
 bench on release 1.0's RTL, run back to back on CPU 8 while the machine carried a load of about
@@ -321,7 +321,8 @@ is slower than the RTL's passes, as the interface allows. The steps are made onl
 channels idle, a quarter period before a ``clk`` edge and with no pad delay, and never while the
 decoder is held by earlier bytes or the reply slot is busy. A sampling edge later than the ninth
 in those cases is not checked. The pin-level range rests on the derived limits of the clock
-insertion delays above. Gate-level runs of the patched bench were not run, nor the sign-off's
-bench, coverage and mutants steps on release 1.0 after this change, which does not touch release
-1.0's testbench. ``make check-rb-steps`` runs neither in continuous integration nor in ``make
-signoff``.
+insertion delays above. The sign-off's bench, coverage and mutants steps on release 1.0 were
+not run for this change, which does not touch release 1.0's testbench, until the release 1.2
+run. ``make check-rb-steps`` runs in continuous integration and in ``make signoff``, and the
+release 1.2 run ran it there, as well as the patched bench on both netlists (release 1.2
+record).

@@ -70,8 +70,9 @@ Own checks::
    PASS case pad_swap: seen to fail
    PASS case pin_moved: seen to fail
 
-The three own misses are rows of ``signoff/pending``: ``dq_pad_load`` (both databases) and
-``spare_cells_rev2``.
+The three own misses were rows of ``signoff/pending`` at 356caae: ``dq_pad_load`` (both
+databases) and ``spare_cells_rev2``. Release 1.2 chooses revision 2's spare groups by rule, and
+its run passed the spare check on revision 2 (release 1.2 record), so the second row is gone.
 
 Timing of revision 2 against release 1.0, same run
 --------------------------------------------------
