@@ -376,6 +376,24 @@ folder.
      - -
      - -
      - -
+   * - revision 2 ECO, Via4 and Metal5 held (`revision 2 eco`_)
+     - 21fb59b
+     - release 1.2's first run: frozen 13 of 13, but electrical failed on two weak drivers' slew
+     - -2.516 (tdo)
+     - -2.516 (tdo)
+     - -
+     - 0
+     - 0 markers, 591 rules; extra rules 0 markers, 292 rules
+     - 4 pins 0.19 ns over the 2.507 ns slew limit
+   * - release 1.2 sign-off (`release 1.2 sign-off`_)
+     - 76b989e
+     - both configurations: SIGNOFF OPEN, 27 passed (1.0) and 28 passed (revision 2); spare groups by rule
+     - -2.515 (tdo), +0.382 at registers
+     - -2.515 (tdo)
+     - +0.046 (fast)
+     - 0
+     - 0 markers, 591 rules with density; extra rules 0 markers, 292 rules (same GDS)
+     - 782,988 um2 of cells; spares 2.11%, 234.8 um
 
 Records
 -------
@@ -402,6 +420,7 @@ Records
 .. _revision 2 bench: rev2_bench.rst
 .. _revision 2 eco: eco_rev2.rst
 .. _release 1.1 sign-off: signoff_release11.rst
+.. _release 1.2 sign-off: signoff_release12.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -432,3 +451,5 @@ Records
   figures, timing, drop, DRC and LVS before and after, and the kit's extra DRC rules
 * `release 1.1 sign-off`_: the release 1.1 run of both configurations, the own checks and the
   hand-off
+* `release 1.2 sign-off`_: the release 1.2 run of both configurations, the own checks, the MBIST
+  defect runs, the R/B# and spare cases, the hand-off and the timing of the rewired registers

@@ -235,78 +235,79 @@ every run::
    PASS  drc          3 of 3 items passed, 2082 s
    figures: ... router_violations=0 drc_violations=0
 
+Frozen check and timing
+-----------------------
+
+The revision 2 configuration's frozen table starts from release 1.0's final layout as make
+rebuilds it and keeps base_layers, placement, ports, pins, pin_order, outline and clock_tree,
+with TopVia1, TopMetal1, TopVia2 and TopMetal2 as unchanged layers. In the release 1.2 run it
+passed 11 of 11 items, and the goals read cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 20. The ECO stage's own count of other nets with changed wires
+(FLW-0987) read 0, and the router ended with 0 violations.
+
+Setup and hold at the rewired registers at every corner are in the release 1.2 record. The
+worst are +3.349 ns of setup at reply_data[18] (slow), whose spare mux now lies about 300 um
+from it, and +0.133 ns of hold at dr_shift[28] (fast), an IDCODE bit that shifts from its
+neighbour as in release 1.0.
+
 Before and after
 ----------------
 
-Both from the release 1.1 run, which timed release 1.0 and revision 2 on the same machine
-(runs/signoff_release11.rst has the full table), on revision 2's earlier routing up to Metal5.
-The held masks run above did not repeat timing, drop or the extra rules.
+Both from the release 1.2 run, which timed release 1.0 and revision 2 on the same machine
+(runs/signoff_release12.rst).
 
 ===============================  ====================  ====================
 Figure                           release 1.0           revision 2
 ===============================  ====================  ====================
 worst setup, slow                -2.5155 ns (tdo)      -2.5155 ns (tdo)
 registers, setup, slow           +0.3815 ns            +0.3815 ns
-worst hold, fast                 +0.045817 ns          +0.045814 ns
+worst hold, fast                 +0.045817 ns          +0.045813 ns
 IR drop at MBIST, VDD            0.403%                0.403%
 DRC, main rules with density     0 markers             0 markers
 LVS                              24 of 24 items        24 of 24 items
-wire length                      2,827,894 um          2,829,858 um
+wire length                      2,827,894 um          2,831,257 um
 ===============================  ====================  ====================
 
 Function: sign-off's equiv proves the ECO's netlist equal to the patched RTL's synthesized
 netlist register by register, and rtl proves it equal to the patched RTL, both with scan_en
 and test_mode at 0. The patched testbench passes its twelve runs on the patched RTL (bench,
-17 of 17 items, 57.38 MB/s) and on the synthesized and ECO netlists (gatesim, 24 of 24).
-Mutants on the patched copy: 26 of 30 and 19 of 20; coverage 98.4% of lines and 96.9% of
-branches.
+17 of 17 items, 57.38 MB/s) and on the synthesized and ECO netlists (gatesim, 24 of 24). The
+mutants and coverage steps passed on the patched copy. The MBIST defect runs pass on revision
+2's synthesized and final netlists (release 1.2 record, MBIST record).
 
 Extra DRC rules
 ---------------
 
-This run was made on revision 2's earlier routing up to Metal5, before the held masks run.
-The kit's extra rules ran once on revision 2's GDS, with the main rules and density, from
-``signoff/nandseq_rev2_extra.toml`` (the revision 2 configuration with ``extra_rules = true``)
-and its own folder: ``signoff run signoff/nandseq_rev2_extra.toml --only drc --out
-build/so/rev2_extra -j 2`` on the GDS that a working tree built with the ECO script and patches
-of commit 356caae. Its final DEF equals the release run's byte for byte; the two GDS files have
-the same size and differ in 2,800 bytes from byte 16 on, where the library header's date
-stands; whether every differing byte is a date was not checked. The maximal rule set took 6,307 s on one core::
+The kit's extra rules ran once on revision 2's GDS of commit 76b989e, with the main rules and
+density, from ``signoff/nandseq_rev2_extra.toml`` (the revision 2 configuration with
+``extra_rules = true``) and its own folder: ``taskset -c 8-11 signoff run
+signoff/nandseq_rev2_extra.toml --only drc --out build/so/rel12_extra2``, on the GDS that a
+working tree built at that commit while the release 1.2 run went on. That tree's final DEF
+equals the release run's byte for byte, and ``scripts/gds_compare.py`` read the two GDS files as
+equal record by record apart from the dates of 350 library and structure records. The maximal
+rule set, in six parts, took 2,551 s::
 
-   PASS  drc          3 of 3 items passed, 6633 s
+   PASS  drc          3 of 3 items passed, 2551 s
         note: not counted: 1212 markers inside black boxes, where a bond pad meets its I/O cell
         (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
-   extra.log: Number of DRC errors for maximum rule set: 0 (292 rules)
+   extra0.log ... extra5.log: Number of DRC errors for maximum rule set: 0 (292 rules, 0 errors)
 
-No marker lies on the layers the ECO may change, and none on a base layer, so nothing is left
-for the next all-layer revision from these rules. The kit's I/O cells, bond pads and SRAMs are
-black boxes to the check, as in every other DRC run.
+The third attempt's GDS (Via4 and Metal5 held) also passed the extra rules with 0 errors of 292
+in a run of its own (``build/so/rel12_extra``), which is no longer the design. The kit's I/O
+cells, bond pads and SRAMs are black boxes to the check, as in every other DRC run.
 
 Failed or not checked
 ---------------------
 
-- The three stubs end open. The router's own wiring check counts 38 dead ends on the held-mask
-  database, all on ``_19101_``, ``_19215_`` and ``_19221_``, and none on release 1.0's. No check
-  of the sign-off command judges dead ends.
-- Timing, drop, power, equivalence, gate-level simulation and the extra DRC rules were not run
-  again on the held-mask layout; the figures of those rows and sections are from the release
-  1.1 run on the routing up to Metal5. The ECO stage's own timing of the changed paths is above.
-
-- The spare-cell check fails on revision 2: 265.8 um from clkbuf_leaf_6__00487_ at (1,217,
-  1,348) um to the nearest complete unused group, against 250 um, since the two groups taken
-  are neighbours on the 250 um grid; unused spares are 2.11% of cell area. Listed as
-  ``spare_cells_rev2``; a metal-only revision cannot add groups.
-- The carried-over misses: ``tdo`` (-2.516 ns at slow), the inout ports' electrical row
+- Nine masks change (Metal1 to Metal5, Via1 to Via4). The third attempt kept Via4 and Metal5
+  but failed the slew limit at two weak drivers, as described above.
+- The carried-over misses: ``tdo`` (-2.515 ns at slow), the inout ports' electrical row
   (``tool:``), and ``dq_pad_load`` on revision 2's database (11.62 pF against the tables'
   10 pF). The ECO touches none of these paths or nets.
-- A synchronizer slower than the stated 3-cycle bound by up to about 8 cycles would pass the
-  patched testbench: it sees the REG_READ only at the pins, and the receive path adds several
-  cycles before the sampling edge (runs/rev2_bench.rst).
-- The four-state simulator's make target (``bench4``) does not run the patched copy, whose
-  include path it does not take; the patched bench ran there by a direct command during its
-  writing (runs/rev2_bench.rst), and sign-off runs it in Verilator.
-- The MBIST defect runs and the queue-depth runs were not repeated on revision 2; neither
-  logic changed.
+- The R/B# check of the patched bench still cannot see a synchronizer one cycle over the bound
+  in reads that sample at the ninth edge after the last header byte (runs/rev2_bench.rst).
+- The queue-depth runs were not repeated on revision 2. The project's own equivalence flow
+  (``make equiv``) was not run on revision 2; sign-off's equiv and rtl checks stand for it.
 - No spare flop was taken, and the scan chains of revision 2 pass the own scan-shift check.
-- The project's own equivalence flow (``make equiv``) was not run on revision 2; sign-off's
-  equiv and rtl checks stand for it.
+- The own electrical check read no slew violation on the third attempt's database, where the
+  sign-off found four pins over, since it does not scale capacitance at the slow corner.

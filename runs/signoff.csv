@@ -30,12 +30,12 @@ nandseq_rev2,core_area_um2,3.79373e+06
 nandseq_rev2,die_area_um2,6.9696e+06
 nandseq_rev2,excepted_endpoints,1126
 nandseq_rev2,exceptions,24
-nandseq_rev2,hold_slack_ns,0.045814
+nandseq_rev2,hold_slack_ns,0.045813
 nandseq_rev2,max_delays_ns,8
 nandseq_rev2,multicycles,3
 nandseq_rev2,period_ns,8.695
-nandseq_rev2,power_mw,77.4378
+nandseq_rev2,power_mw,77.4376
 nandseq_rev2,setup_slack_ns,-2.51548
 nandseq_rev2,synth_cells,33967
 nandseq_rev2,timed_endpoints,78248
-nandseq_rev2,wire_length_um,2.82986e+06
+nandseq_rev2,wire_length_um,2.83126e+06

@@ -11,16 +11,19 @@ SRAM and eight scan chains. It is implemented flat, as one sign-off level `nands
 
 <img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east">
 
-**The design is not signed off.** Release 1.1's run ended SIGNOFF OPEN for both configurations:
+**The design is not signed off.** Release 1.2's run ended SIGNOFF OPEN for both configurations:
 release 1.0 (`nandseq`, 27 checks pass) and revision 2 (`nandseq_rev2`, 28 checks pass), where slack
 and electrical fail only on items that `signoff/pending` lists with their figures and causes.
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
 as a metal-only ECO on release 1.0's routed database, whose masks are taken as taped out: five
-spare cells of two groups and four rewired existing pins, 20 nets routed again, no cell added,
-removed, moved or resized, and Metal5, TopMetal1, TopMetal2 and the vias below each unchanged
-(runs/eco_rev2.rst). Release 1.0 stays described and buildable: `make gds` builds it exactly.
+spare cells of two groups (spare_18 and spare_27, chosen by rule so that every cell stays within
+250 um of an unused group) and four rewired existing pins, 20 nets routed again, no cell added,
+removed, moved or resized. Metal1 to Metal5 and Via1 to Via4 change, and TopMetal1, TopMetal2
+and their vias do not. A route that also kept Metal5 and Via4 met DRC and LVS but failed the
+slew limit at two weak drivers (runs/eco_rev2.rst). Release 1.0 stays described and buildable:
+`make gds` builds it exactly.
 
 RTL freeze is declared at commit 71f551c. The outline is fixed from then on: a 2,640 um square
 die (die_area_um2 6,969,600, the locked goal) with a 1,948.8 x 1,946.7 um core, both set by the
@@ -28,31 +31,45 @@ pad ring, which needs more room than 52% utilization would. Later RTL changes na
 or test that called for them: the `tdo` pad (sg13g2_IOPadTriOut30mA) and two assertions for
 multicycle paths.
 
+## Release 1.2
+
+Release 1.2 is the commit that carries this section. Its design, patches, constraints, flow and
+testbench are those of commit 76b989e, on which one `make signoff SIGNOFF_ARGS=--record
+CPUS=0-7 THREADS=8` ran in a clean checkout with build/ empty, in 76 minutes
+(runs/signoff_release12.rst). It built release 1.0 and the revision 2 ECO on it and ran the
+sign-off command on both configurations. It then ran the project's own checks on both final
+databases, revision 2's MBIST defect runs on its synthesized and final netlists, the R/B# step
+cases, the spare hole case, revision 2's spare case, the BSDL check of both revisions, revision
+2's hand-off views with their check, and the timing of the rewired registers at each corner. The
+later commits change only documents, run records and the picture. runs/signoff.csv holds the
+figures of both configurations. The deliverables are revision 2's GDS, netlists, BSDL
+description doc/nandseq_rev2.bsd and hand-off views. The release is not signed off, since its
+verdicts are SIGNOFF OPEN and the own electrical check fails on both databases (`dq_pad_load`).
+
+Against release 1.1, revision 2 now takes its spare groups by rule (the spare check passes at
+234.8 um, where it failed at 265.8 um), the MBIST defect runs and the R/B# step cases run on it
+inside `make signoff`, and the interface states the receive latency that the R/B# check uses.
+
 ## Release 1.1
 
-Release 1.1 is the commit that carries this section. Its design, patches, constraints, flow and
-testbench are those of commit 356caae, on which one `make signoff SIGNOFF_ARGS=--record` ran
-in a clean checkout with build/ empty, on 8 threads. It built release 1.0 and the revision 2 ECO
-on it, ran the sign-off command on both configurations, the project's own checks on both final
-databases, the BSDL check of both revisions, and revision 2's hand-off views with their check.
-The later commits change only documents and run records. The record of the run is
-runs/signoff_release11.rst, and runs/signoff.csv holds the figures of both configurations. The
-deliverables are revision 2's GDS, netlists, BSDL description doc/nandseq_rev2.bsd and hand-off
-views. The release is not signed off, since its verdicts are SIGNOFF OPEN and the own checks
-list three misses (`dq_pad_load` on both databases, `spare_cells_rev2`).
+Release 1.1 is commit 288a6e8. Its design, patches, constraints, flow and testbench are those
+of commit 356caae, on which one `make signoff SIGNOFF_ARGS=--record` ran in a clean checkout
+with build/ empty (runs/signoff_release11.rst). Its revision 2 took spare_27 and spare_28 and
+failed the spare check at 265.8 um. It is rebuilt from its own commit: check out 356caae and run
+`make signoff` there. This checkout builds release 1.2's revision 2.
 
 ## Release 1.0
 
 
 Release 1.0 is the chip as taped out: commit d1550cb, on which one `make signoff
 SIGNOFF_ARGS=--record` ran in a clean checkout with build/ empty (runs/signoff_release.rst). Its
-RTL, testbench, constraints and flow are unchanged since; release 1.1's run rebuilt it and read
-the same figures. Its BSDL description is doc/nandseq.bsd, and `make handoff HANDOFF_VARIANT=eco`
+RTL, testbench, constraints and flow are unchanged since; the release 1.1 and 1.2 runs rebuilt
+it and read the same figures. Its BSDL description is doc/nandseq.bsd, and `make handoff HANDOFF_VARIANT=eco`
 writes its hand-off views.
 
 ## Targets and results
 
-The table gives revision 2. Every figure below comes from release 1.1's run (`release`) or from
+The table gives revision 2. Every figure below comes from release 1.2's run (`release`) or from
 the project's own checks in it (`checks`), unless the last column names another record. Release
 1.0's figures in the same run are equal but where a row says otherwise. The slow corner is
 1.08 V and 125 C with 5% OCV.
@@ -75,13 +92,13 @@ the project's own checks in it (`checks`), unless the last column names another 
 | Power at typical, core (VDD) and pads | - | MBIST 63.9 mW core and 13.5 mW pads, 77.4 mW in all; workload 32.3 and 51.1 mW, 83.4 mW (runs/power.rst) | - | release |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | release |
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600 | met | release |
-| Spare-cell groups, unused spares only | 2% of cell area, every cell within 250 um | 2.11%, 265.8 um: the ECO took five spares of two neighbouring groups (release 1.0: 2.12%, 166.3 um) | open | checks |
+| Spare-cell groups, unused spares only | 2% of cell area, every cell within 250 um | 2.11%, 234.8 um, with five spares of spare_18 and spare_27 used (release 1.0: 2.12%, 166.3 um; release 1.1: 265.8 um) | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
 | Seal ring, metal fill, DRC without waiver | no marker | 591 rules with density, 0 markers | met | release |
 | LVS on the final GDS | clean | 24 of 24 items, 210,891 instances | met | release |
 | Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass; equivalence against the patched RTL's netlist, rtl against the patched RTL | met | release |
-| Metal-only change (frozen check) | no cell added, removed, moved or resized; Metal5, TopMetal1, TopMetal2 and the vias below each unchanged | 0, 0, 0, 0; 20 nets rerouted; 13 of 13 items (runs/eco_rev2.rst) | met | held masks run |
-| The kit's extra DRC rules | no marker | 292 rules of the maximal set, 0 markers, on revision 2's GDS (runs/eco_rev2.rst) | met | own --only drc run |
+| Metal-only change (frozen check) | no cell added, removed, moved or resized; TopMetal1, TopMetal2 and their vias unchanged | 0, 0, 0, 0; 20 nets rerouted; 11 of 11 items (runs/eco_rev2.rst) | met | release |
+| The kit's extra DRC rules | no marker | 292 rules of the maximal set, 0 markers, on a GDS equal to the release run's apart from dates (runs/eco_rev2.rst) | met | own --only drc run |
 | Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL; 26 of 30 and 19 of 20; 98.4% lines, 96.9% branches | met | release |
 | Electrical limits | Liberty's and the SDC's | 33 inout-port pins over, where the board driver and load share a net | open, `tool:` | release |
 | Scan shift through all eight chains | every chain | pass, 6,980 flops | met | checks |
@@ -90,8 +107,8 @@ the project's own checks in it (`checks`), unless the last column names another 
 | Hand-off views against the layout, pad order | no difference | 26 checks pass | met | checks |
 | BSDL of each revision against its RTL and interface | no difference | both pass, read by the BSDL parser | met | checks |
 
-Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), from release 1.0's
-release run by `scripts/port_slack.py`; revision 2 differs by at most 1 ps, on DQ pins:
+Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), of release 1.0 in
+release 1.2's run by `scripts/port_slack.py`; revision 2 differs by at most 1 ps, on DQ pins:
 
 | Ports | func setup | func hold | shift setup | shift hold | mbist setup | mbist hold | bscan setup | bscan hold |
 |---|---|---|---|---|---|---|---|---|
