@@ -428,7 +428,8 @@ itself set out to close.
      - Hold whole masks in a scratch session read from the DEF, with the held nets special,
        route the changed nets with Metal4 on top, and splice their wiring into the patched
        database.
-     - frozen check of revision 2 with Via4 and Metal5 among the held layers
+     - the first release 1.2 run on 21fb59b: frozen 13 of 13 with Via4 and Metal5 held, and the
+       electrical failure that S7 records
    * - S3
      - The bench cannot change R/B# at a known cycle before the REG_READ sampling edge. That
        edge lies behind the receive crossing from ``host_rx_clk``, the interface gave no latency
@@ -463,10 +464,13 @@ itself set out to close.
      - Revision 2 changed nine masks (Metal1 to Metal5, Via1 to Via4), and two attempts to keep
        Metal5 and Via4 failed.
      - medium
-     - The touched nets are routed in a scratch session read from the DEF, with every other net
-       held as special wires and Metal4 on top. The three touched nets that had Metal5 keep
-       that part of their old wire as a stub from the driver, which ends open.
-     - frozen check of revision 2 in the release 1.2 run (Via4 and Metal5 held)
+     - A third attempt routed the touched nets in a scratch session read from the DEF, with
+       Metal4 on top, and kept the old Metal5 wire of three nets as stubs. It met DRC, LVS and
+       the frozen check, but the stubs put two weak drivers 0.19 ns over the slew limit, which a
+       metal-only change cannot mend. The route on every layer stays the default, and the nine
+       masks change. The third attempt stays selectable (``REV2_HELD_MASKS=1``).
+     - the electrical check in the first release 1.2 run on 21fb59b; frozen check of revision 2
+       in the release 1.2 run on 76b989e (11 of 11)
    * - S8
      - The four MBIST defect runs had last run on the layout of the second whole sign-off, not on
        release 1.0's or revision 2's final netlist, and the four-state bench could not take the

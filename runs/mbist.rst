@@ -198,8 +198,10 @@ Open and unchecked
   models from Liberty, and from one random start where the gate simulation takes three.
 - Release 1.0's netlists of the release build were not given the defect runs with release 1.0's
   testbench, and the Verilator build of the patched copy (two states on the RTL) was not run.
-- ``make signoff`` as a whole was not run with the new step. Only ``make rev2-defects`` was run,
-  and with ``-o rev2-eco``.
+- The run above took revision 2's netlists of release 1.1's ECO. The release 1.2 run on 76b989e
+  ran the step inside ``make signoff`` on that release's netlists, and all 24 runs passed with
+  BENCH PASS and exit status 0, from X in 0.6 to 2.6 s and from a random start or all ones in
+  13.5 to 38.8 s (release 1.2 record). Since then the simulator's exit status is judged as well.
 - One macro of each kind takes each defect. The other eight macros were not given a defect.
 - From the synchronized request to done the RTL takes 5,131 cycles, read with a temporary
   probe that was not committed. The specification gives about 5,133, which the testbench checks
