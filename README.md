@@ -41,8 +41,8 @@ sign-off command on both configurations. It then ran the project's own checks on
 databases, revision 2's MBIST defect runs on its synthesized and final netlists, the R/B# step
 cases, the spare hole case, revision 2's spare case, the BSDL check of both revisions, revision
 2's hand-off views with their check, and the timing of the rewired registers at each corner. The
-later commits change only documents, run records and the picture. runs/signoff.csv holds the
-figures of both configurations. The deliverables are revision 2's GDS, netlists, BSDL
+later commits change only documents, run records, the picture and the reason text of two
+pending rows. runs/signoff.csv holds the figures of both configurations. The deliverables are revision 2's GDS, netlists, BSDL
 description doc/nandseq_rev2.bsd and hand-off views. The release is not signed off, since its
 verdicts are SIGNOFF OPEN and the own electrical check fails on both databases (`dq_pad_load`).
 
