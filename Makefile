@@ -347,11 +347,65 @@ check-rb-steps:
 	  grep -h -m 2 '^ERROR' $(REV2_RB_CASES)/two_late/bench/powerup.log | sed 's/^/  /'; \
 	  grep -h '^checks: R/B# steps' $(REV2_RB_CASES)/two_late/bench/powerup.log; echo "PASS case two_late: seen to fail"
 
+# the timing rule's words at 8.695 ns against the tables of the interface specification and the
+# specification, and at 8.0 ns against the specification's; the words at 8.0 ns must fail the
+# interface's table, which holds those of 8.695 ns
+RULE_BUILD = build/bench/rule
+rule_words = $(RULE_BUILD)/nsq_tb_rule +period_ns=$(1) > $(RULE_BUILD)/words_$(1).txt || exit 1; \
+  python3 scripts/check_timing_words.py --words $(RULE_BUILD)/words_$(1).txt --doc $(2) $(3)
+
+.PHONY: check-timing-rule
+check-timing-rule:
+	@$(MAKE) --no-print-directory -f tb/bench.mk rule-build RULE_BUILD=$(RULE_BUILD)
+	@$(call rule_words,8.695,doc/interface.rst,)
+	@$(call rule_words,8.695,doc/spec.rst,--column 8.695)
+	@$(call rule_words,8.0,doc/spec.rst,--column 8.0)
+	@$(call rule_words,8.0,doc/interface.rst,) > $(RULE_BUILD)/case.log 2>&1 \
+	  && { cat $(RULE_BUILD)/case.log; echo "FAIL case interface_8ns: the check passed"; exit 1; }; \
+	  grep -q '^FAIL timing words: TIMING0 at 8.000 ns' $(RULE_BUILD)/case.log \
+	  || { cat $(RULE_BUILD)/case.log; echo "FAIL case interface_8ns: the check failed for another reason"; exit 1; }; \
+	  grep '^FAIL' $(RULE_BUILD)/case.log | sed 's/^/  /'; echo "PASS case interface_8ns: seen to fail"
+
+# The testbench at a clock period of 8.0 ns on three copies of revision 2. As patched by eco/ it
+# must fail on its reset values. With the reset values that the timing rule gives at 8.0 ns
+# (tests/cases/rev2_reset_8ns.patch) every run must pass. With the checkers' mode 0 also left at
+# 8.695 ns (tests/cases/bench_mode0_8695.patch) the powerup run must fail on the strobe spacing.
+PERIOD_CASES = $(REV2)/period_cases
+PERIOD_CASE_NS = 8.0
+period_case = python3 scripts/rev2_source.py --out $(PERIOD_CASES)/$(1)/src $(addprefix --patch ,$(REV2_PATCHES) $(2)) \
+    > $(PERIOD_CASES)/$(1).log 2>&1 || { cat $(PERIOD_CASES)/$(1).log; exit 1; }; \
+  taskset -c $(CPUS) $(MAKE) --no-print-directory -f tb/bench.mk bench $(if $(3),BENCH_RUNS="$(3)") \
+    BENCH_PERIOD=$(PERIOD_CASE_NS) BENCH_JOBS=$(THREADS) BENCH_BUILD=$(PERIOD_CASES)/$(1)/bench \
+    BENCH_VFLAGS=-I$(PERIOD_CASES)/$(1)/src/tb \
+    BENCH_RTL="$(patsubst rtl/%,$(PERIOD_CASES)/$(1)/src/rtl/%,$(RTL_FILES))" \
+    BENCH_FILES="$(patsubst tb/%,$(PERIOD_CASES)/$(1)/src/tb/%,$(REV2_BENCH_FILES))" >> $(PERIOD_CASES)/$(1).log 2>&1
+
+.PHONY: check-period
+check-period:
+	rm -rf $(PERIOD_CASES)
+	mkdir -p $(PERIOD_CASES)
+	@$(call period_case,as_built,,powerup) \
+	  && { echo "FAIL case as_built: the bench passed"; exit 1; }; \
+	  grep -q '^ERROR .* TIMING0 reset value: register 10 is ' $(PERIOD_CASES)/as_built/bench/powerup.log \
+	  || { tail -5 $(PERIOD_CASES)/as_built.log; echo "FAIL case as_built: the bench failed for another reason"; exit 1; }; \
+	  grep -h -m 4 '^ERROR' $(PERIOD_CASES)/as_built/bench/powerup.log | sed 's/^/  /'; \
+	  echo "PASS case as_built: seen to fail on its reset values"
+	@$(call period_case,reset_8ns,tests/cases/rev2_reset_8ns.patch,) \
+	  || { grep -v '^FIGURE' $(PERIOD_CASES)/reset_8ns.log | tail -14; echo "FAIL case reset_8ns: a run failed"; exit 1; }; \
+	  grep -h -e '^[a-z_]* .* s  BENCH' -e '^FIGURE flash_mbps' -e '^runs at' $(PERIOD_CASES)/reset_8ns.log | sed 's/^/  /'; \
+	  echo "PASS case reset_8ns: every run passes"
+	@$(call period_case,mode0_8695,tests/cases/rev2_reset_8ns.patch tests/cases/bench_mode0_8695.patch,powerup) \
+	  && { echo "FAIL case mode0_8695: the bench passed"; exit 1; }; \
+	  grep -q '^ERROR .* data strobes .* cycles apart' $(PERIOD_CASES)/mode0_8695/bench/powerup.log \
+	  || { tail -5 $(PERIOD_CASES)/mode0_8695.log; echo "FAIL case mode0_8695: the bench failed for another reason"; exit 1; }; \
+	  grep -h -m 2 '^ERROR' $(PERIOD_CASES)/mode0_8695/bench/powerup.log | sed 's/^/  /'; \
+	  echo "PASS case mode0_8695: seen to fail"
+
 # the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
-# checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the spare
-# check's hole case and revision 2's spare case, the BSDL of both revisions, and revision 2's
-# hand-off views with the rewired registers' timing; everything runs whatever a verdict, and any
-# failure fails the target
+# checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing
+# rule's words and the testbench at 8.0 ns, the spare check's hole case and revision 2's spare
+# case, the BSDL of both revisions, and revision 2's hand-off views with the rewired registers'
+# timing; everything runs whatever a verdict, and any failure fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 signoff: gds rev2-gds rev2-src rev2-synth
@@ -362,6 +416,7 @@ signoff: gds rev2-gds rev2-src rev2-synth
 	  CHECK_SYNTH=$(REV2_NETLIST) CHECK_BUILD=build/checks/rev2 || verdict=1; \
 	$(MAKE) --no-print-directory rev2-defects || verdict=1; \
 	$(MAKE) --no-print-directory check-rb-steps || verdict=1; \
+	$(MAKE) --no-print-directory check-timing-rule check-period || verdict=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk case-spare || verdict=1; \
 	$(MAKE) --no-print-directory case-rev2-spares || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \

@@ -1,5 +1,5 @@
 # continuous integration: each step is judged on its own by scripts/ci.sh, in this order
-CI_STEPS = ci-function ci-rev2 check-rb-steps place check layout-check equiv equiv-bad ci-early
+CI_STEPS = ci-function ci-rev2 check-rb-steps check-timing-rule place check layout-check equiv equiv-bad ci-early
 CI_CORES ?= 8
 
 .PHONY: ci ci-function ci-rev2 ci-early
