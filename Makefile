@@ -214,6 +214,24 @@ rev2-endpoints:
 	  grep '^endpoint' $(ENDPOINTS_LOG)/$$corner.log; \
 	done
 
+# the DQ input paths from each pad to its capture register, and the clock at both ends of the
+# RE# to DQ round trip, at each corner on the hand-off's constraints and parasitics; the fast
+# corner's least path gives the hold side of the mode 3 capture, which fails when negative
+# (DQ_PERIOD=8.0 takes another clock period)
+DQ_CAPTURE_LOG = $(NSQ_BUILD)/dq_capture
+dq-capture:
+	mkdir -p $(DQ_CAPTURE_LOG)
+	verdict=0; \
+	for entry in $(HANDOFF_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  $(FLOW) FLOW_VARIANT=rev2 HANDOFF_DIR=$(NSQ_BUILD)/handoff_rev2 LOG_DIR=$(DQ_CAPTURE_LOG) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/scripts/dq_capture.tcl RUN_LOG_NAME_STEM=run_$$corner \
+	    > $(DQ_CAPTURE_LOG)/$$corner.log 2>&1 || verdict=1; \
+	  grep -e '^re_register' -e '^dq' -e '^FAIL' -e Error $(DQ_CAPTURE_LOG)/$$corner.log \
+	    || { tail -5 $(DQ_CAPTURE_LOG)/$$corner.log; verdict=1; }; \
+	done; \
+	exit $$verdict
+
 # the hand-off LEF and GDS against the final layout, and the pad ring against the specification's
 # pad table; a copy of the table with two pads swapped and a LEF with a pin moved must fail it
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -244,7 +262,7 @@ density: $(NSQ_BUILD)/nandseq.gds
 # revision 2: a patched copy of the RTL and testbench, its synthesis, and a metal-only ECO on
 # release 1.0's final database (flow/eco_rev2.tcl), with its own final stages, fill and GDS
 
-.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture rev2-endpoints case-rev2-spares
+.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture rev2-endpoints dq-capture case-rev2-spares
 rev2-src: $(REV2_SRC)/design.json
 $(STAMPS)/rev2_src: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(REV2_PATCHES) scripts/rev2_source.py
@@ -405,7 +423,8 @@ check-period:
 # checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing
 # rule's words and the testbench at 8.0 ns, the spare check's hole case and revision 2's spare
 # case, the BSDL of both revisions, and revision 2's hand-off views with the rewired registers'
-# timing; everything runs whatever a verdict, and any failure fails the target
+# timing and the DQ capture paths; everything runs whatever a verdict, and any failure fails the
+# target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 signoff: gds rev2-gds rev2-src rev2-synth
@@ -421,6 +440,7 @@ signoff: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) --no-print-directory case-rev2-spares || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff rev2-endpoints || verdict=1; \
+	$(MAKE) --no-print-directory dq-capture || verdict=1; \
 	exit $$verdict
 
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them

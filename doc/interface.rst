@@ -333,10 +333,25 @@ CONTROL     [0]       WP# level (0 after reset: write protected)
                       next 78h on the same LUN; other bits read 0
 =========== ========= =================================================================================
 
-The reset values are timing mode 0 for every ONFI revision: phases of 6 cycles with capture at
-cycle 6, tWB 24, tWHR 14, tRHW 24, tADL 47, tCCS 58, tRHZ 24, tRR 5, tCS 9, WP# low and a poll
-gap of 16. The mode 3 values are TIMING0 0x00042222, TIMING1 0x090C0A0C (tADL 70 ns) or
-0x2F0C0A0C (tADL 400 ns), TIMING2 0x03050C3A. The derivations are in the specification.
+The reset values are timing mode 0 for every ONFI revision at a ``clk`` period of 8.695 ns:
+phases of 6 cycles with capture at cycle 6, tWB 24, tWHR 14, tRHW 24, tADL 47, tCCS 58, tRHZ 24,
+tRR 5, tCS 9, WP# low and a poll gap of 16. They meet mode 0 at any longer period.
+
+A host computes the words for its part's clock by the rule of the specification: each field is
+its bound in ns divided by the ``clk`` period and rounded up, and phases take at least two cycles.
+At 8.695 ns the rule gives these words:
+
+======== ============ ========================================
+Register Mode 0       Mode 3
+======== ============ ========================================
+TIMING0  0x00066666   0x00042222
+TIMING1  0x2F180E18   0x090C0A0C, or 0x2F0C0A0C for tADL 400 ns
+TIMING2  0x0509183A   0x03050C3A
+CONTROL  0x00001000   0x00001000
+======== ============ ========================================
+
+CONTROL is shown with WP# low, and the host sets bit 0 to allow programs and erases. The bounds,
+the words at 8.0 ns and the DQ capture margins are in the specification.
 
 The channel applies TIMING0 to TIMING2 and CONTROL two cycles after the write, so the host
 writes them only while the channel is idle (STATUS[16] or [17]). WP# then meets tWW (100 ns)

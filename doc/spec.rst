@@ -341,10 +341,37 @@ command or address that must wait is loaded into its output registers early and 
 wait has passed.
 
 After ``rst_n`` every channel runs in timing mode 0. The host reads the parameter page, sets
-timing mode 3 in the flash with SET FEATURES, and then loads the mode 3 values into TIMING0 to
+timing mode 3 in the flash with SET FEATURES, and then loads the mode 3 words into TIMING0 to
 TIMING2. The reset values are chosen to be safe for every ONFI revision: the later revisions
-raise tWB in mode 0 to 200 ns and tADL to 400 ns in every mode. Waits are the parameter divided
-by 8.695 ns and rounded up.
+raise tWB in mode 0 to 200 ns and tADL to 400 ns in every mode.
+
+Timing words from the clock period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every field is derived from the ``clk`` period T by one rule: its bound in ns, divided by T and
+rounded up to whole cycles, within the field's range. The bound is the ONFI parameter of the mode
+unless the table below names another. The design adds no cycles of its own. Waits count from the
+end of the previous transfer's high phase, the capture edge from the fall of RE#, and tCS from the
+fall of CE# to the first strobe's fall. Strobes, CE#, CLE, ALE and DQ all leave from ``clk``
+registers through the same output pads, so only the capture edge counts pad and board delays.
+
+=================== ========================================================================
+Field               Bound
+=================== ========================================================================
+WE# and RE# low     tWP and tRP, at least 2 cycles
+WE# and RE# high    tWH and tREH, or what tWC and tRC leave after the low phase, whichever is
+                    longer, at least 2 cycles
+DQ capture edge     tREA + 9.1 ns, the round trip and setup of the next section
+tWB, tWHR, tRHW     the ONFI parameter
+tRHZ, tRR           the ONFI parameter
+tADL                70 ns in mode 3 for the earlier ONFI revisions, 400 ns otherwise
+tCCS                500 ns, or the parameter page's value
+tCS                 70 ns in mode 0, and 40 ns in mode 3, 15 ns above ONFI's 25 ns
+poll gap            135 ns, which spaces the polls of one busy LUN in mode 3 at about 400 ns
+=================== ========================================================================
+
+The poll gap is no ONFI parameter. It keeps a busy LUN from taking the bus in every poll loop, and
+as a time it spaces those polls alike at any clock.
 
 =============== ============ ============================ ============================
 Parameter       Kind         Mode 0                       Mode 3
@@ -359,10 +386,27 @@ tWHR            min          120 ns, 14 cycles = 121.7    80 ns, 10 cycles = 87.
 tRHW            min          200 ns, 24 cycles = 208.7    100 ns, 12 cycles = 104.3
 tRHZ            max          200 ns, 24 cycles = 208.7    100 ns, 12 cycles = 104.3
 tADL            min          400 ns, 47 cycles = 408.7    70 ns, 9 cycles = 78.3 (400 ns: 47)
-tCCS            min          500 ns, 58 cycles = 504.3    58 cycles, or the parameter page's value
-tCS             min          70 ns, 9 cycles = 78.3       25 ns, 5 cycles = 43.5
+tCCS            min          500 ns, 58 cycles = 504.3    500 ns, 58 cycles
+tCS             min          70 ns, 9 cycles = 78.3       40 ns, 5 cycles = 43.5
 tRR             min          40 ns, 5 cycles = 43.5       20 ns, 3 cycles = 26.1
 =============== ============ ============================ ============================
+
+The cycle counts above are those of T = 8.695 ns. The rule gives these words, at 8.695 ns the
+reset values and mode 3 words of the interface specification exactly, and at 8.0 ns (125 MHz)
+those of a faster part. The testbench computes every word that it programs and expects from the
+clock period of its run by this rule.
+
+======== ============== ======================== ============== ========================
+Register Mode 0, 8.695  Mode 3, 8.695            Mode 0, 8.0    Mode 3, 8.0
+======== ============== ======================== ============== ========================
+TIMING0  0x00066666     0x00042222               0x00076767     0x00042222
+TIMING1  0x2F180E18     0x090C0A0C (0x2F0C0A0C)  0x32190F19     0x090D0A0D (0x320D0A0D)
+TIMING2  0x0509183A     0x03050C3A               0x0509193F     0x03050D3F
+CONTROL  0x00001000     0x00001000               0x00001100     0x00001100
+======== ============== ======================== ============== ========================
+
+The words in parentheses carry tADL 400 ns. CONTROL is shown with WP# low. The reset values meet
+mode 0 at 8.695 ns and any longer period. A part with a shorter period needs its own reset values.
 
 tWB is a maximum in the flash and a wait here. The sequencer does not poll a LUN until tWB after
 the confirm command, so a poll never sees the LUN ready before it has gone busy. tRHZ is the
@@ -378,18 +422,37 @@ RE# falls at edge k. The data is valid at the flash tREA after RE# reaches it an
 tRHOH after RE# rises at the flash. The round trip from the RE# output register to the DQ input
 register adds, at the slow corner, 0.4 ns clock-to-output, 4.0 ns for the output pad at 10 pF,
 1.0 ns of board flight both ways and 2.6 ns for the input pad, 8.0 ns in all. At the fast corner
-the same path is at least 0.1 + 1.8 + 0 + 0.8 = 2.7 ns. The capture edge c cycles after the RE#
-fall must therefore satisfy
+the same path is at least 0.1 + 1.8 + 0 + 0.8 = 2.7 ns. Between the input pad and the capture
+register each DQ bit passes an isolation gate and the scan flop's multiplexer, and some bits also
+a buffer pair. These add d, at least 0.165 ns at the fast corner (ch0_dq[3]) and at most 0.669 ns at
+the slow corner, in the final layout (``make dq-capture``). The DQ inputs have no delay cells. The
+capture edge c cycles after the RE# fall must satisfy
 
-* setup: c x 8.695 >= tREA + 8.0 + 1.1 (setup, uncertainty and skew),
-* hold: c x 8.695 <= low x 8.695 + tRHOH + 2.7 - 0.7 (skew and hold), with low the RE# low phase.
+* setup: c x T >= tREA + 8.0 + 1.1 (setup, uncertainty and skew),
+* hold: c x T <= low x T + tRHOH + 2.7 - 0.7 + d (skew and hold), with low the RE# low phase.
 
-In mode 3 with a low phase of 2 this is 29.1 <= 8.695 c <= 33.4 + 1.0, and c = 4 (34.78 ns, the
-end of the RE# high phase) meets it with 5.7 ns of setup margin and 0.3 ns of hold margin before
-the delay cells that the DQ inputs get for the pad hold budget (about 1 ns each). Capturing at
-the end of RE# low (c = 2, 17.4 ns) would take every byte before the flash drives it. In mode 0,
-c = 6 is the end of the RE# low phase (52.2 ns against 48.0 + 1.1 ns), which holds because tRHOH
-is 0 and the RE# rise leaves from that same edge.
+The rule takes the first edge that meets setup. The setup margins below leave out d, which each
+of them covers. The hold side then has this margin:
+
+============================= ============ ============ ============ ============
+Case                          Setup        Hold, d = 0  Hold, d      Edge c
+============================= ============ ============ ============ ============
+mode 3, T = 8.695 ns, low 2   +5.7 ns      -0.39 ns     -0.225 ns    4 (34.78 ns)
+mode 3, T = 8.0 ns, low 2     +2.9 ns      +1.00 ns     +1.165 ns    4 (32.0 ns)
+mode 0, T = 8.695 ns, low 6   +3.1 ns      +2.00 ns     +2.165 ns    6 (52.17 ns)
+mode 0, T = 8.0 ns, low 7     +6.9 ns      +2.00 ns     +2.165 ns    7 (56.0 ns)
+============================= ============ ============ ============ ============
+
+In mode 3 at 8.695 ns c = 4 is the end of the RE# high phase. Its hold side ends 0.225 ns before
+that edge by this budget, so the mode 3 capture relies on the flash holding its data longer than
+the minimum tRHOH or on a skew below the 0.7 ns allowed. Note also that the fast corner's rising
+arc of the input pad is 0.05 to 0.15 ns, against the 0.8 ns that the budget takes. A longer RE# low
+phase is no remedy, since a mode 3 transfer takes four cycles. Delay cells of about 0.5 ns at the
+fast corner on the DQ inputs would close the hold side, with the setup side's 5.7 ns to spare for
+their delay at the slow corner. Capturing at the end of
+RE# low (c = 2, 17.4 ns) would take every byte before the flash drives it. In mode 0, c is the end
+of the RE# low phase, which holds because tRHOH is 0 and the RE# rise leaves from that same edge.
+
 
 Status-poll loop
 ~~~~~~~~~~~~~~~~
@@ -811,10 +874,10 @@ poll loop cycle 1               DQ input register, compare, select and A_ADDR se
 flash outputs (two cycles)      17.39 - 0.261 - 3.9 = 13.2 ns for 3.5 ns insertion, clock to
                                 output and a 4.3 ns pad at 10 pF
 flash inputs (two cycles)       17.39 - 0.261 - 4.3 = 12.8 ns for the input pad and wire
-flash input hold                input delay 0 against the fast-corner insertion, met by delay
-                                cells on the 16 DQ inputs
-DQ capture in mode 3            system budget above: 5.7 ns setup and 0.3 ns hold margin before
-                                the delay cells
+flash input hold                input delay 0 against the fast-corner insertion, met by the
+                                input pad and the path to the register, with no delay cells
+DQ capture in mode 3            system budget above: 5.7 ns setup margin, and a hold side 0.225 ns
+                                short at 8.695 ns
 host receive                    10 - 0.3 - 4.5 = 5.2 ns plus the local ``host_rx_clk`` insertion.
                                 The hold check, input delay 0 against that insertion, is met by
                                 repair
