@@ -497,3 +497,60 @@ itself set out to close.
      - low
      - Each overtaken statement now names the run that stands.
      - the run records and documents as changed for release 1.2
+
+Testbench timed by the clock period
+-----------------------------------
+
+The plan to make the testbench take every flash timing word from the clock period, so that one
+unchanged testbench can judge a part at another core clock, was reviewed by reading the
+testbench, the specification's timing derivations and the interface's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The interleave run programs words off the rule on purpose: tRHW 2 and tRHZ 3 in
+       0x0902_0A0C and 0x0305_033A with a tRHZ window of 3 cycles, and a capture edge of 3 in
+       0x0003_2222. Derived by the ONFI rule they lose their purpose, since the six-cycle poll
+       loop no longer sets the bound and the capture edge equals the normal one. Kept fixed, at
+       8.0 ns the flash model drives data 24.5 ns after RE# falls while edge 3 samples at
+       24.0 ns, so a correct part fails.
+     - high
+     - Each probe has its own period rule. The short turnaround takes tRHW over tRHOH and tRHZ
+       over the flash model's release of DQ (24.5 ns), and the run fails if they no longer leave
+       the six-cycle loop to set the bound. The capture probe takes the edge before the normal
+       one where the model's data is valid there, else the edge after it with the RE# low phase
+       one cycle longer. At 8.695 ns the probes are the old words, at 8.0 ns 0x0902_0A0D,
+       0x0305_043F and 0x0005_2322.
+     - the interleave run at 8.695 ns and, in ``make check-period``, at 8.0 ns; mutants at
+       CI's bars in the sign-off runs of the testbench record
+   * - T2
+     - The bus check, flash model and scoreboard started with 115 MHz defaults (clk_period
+       8.695, 12-cycle strobe spacing) that only set_timing and pulse_reset replaced. The powerup
+       run reads in mode 0 right after the power-up reset, so at 8.0 ns the strict rate check
+       reports strobes 11.96 cycles apart. No 8.695 ns run can show this.
+     - high
+     - The first reset loads every checker's period and mode 0 words from the rule, the
+       defaults are 0, and the bus check and flash model fail a first reset that finds nothing
+       loaded. The bench fails a run without ``+period_ns``.
+     - ``make check-period``: case mode0_8695 (the checkers left at 8.695 ns) fails the
+       powerup run at 8.0 ns with strobes 11.96 cycles apart, and case reset_8ns passes
+   * - T3
+     - No plain ceil-of-ONFI rule gives today's words at 8.695 ns, since mode 3 tCS is 5 cycles
+       where ceil(25 / 8.695) is 3. The DQ capture hold arithmetic of the specification gives
+       34.39 ns (17.39 + 15 + 2.0), not 33.4 + 1.0, so c = 4 at 34.78 ns has -0.39 ns before
+       the DQ delay cells.
+     - medium
+     - The specification states mode 3 tCS as 40 ns and the poll gap as 135 ns, and the rule
+       gives the reset values and mode 3 words exactly at 8.695 ns. The capture arithmetic was
+       corrected with the final layout's DQ paths, which have no delay cells. The isolation gate
+       and scan multiplexer add at least 0.165 ns at the fast corner, which leaves the hold side
+       0.225 ns short at 8.695 ns. That miss stands as the pending row ``dq_capture_hold``.
+     - ``make check-timing-rule`` (the words at 8.695 and 8.0 ns against both documents' tables,
+       and a case at 8.0 ns against the interface's that fails); ``make dq-capture``

@@ -394,6 +394,16 @@ folder.
      - 0
      - 0 markers, 591 rules with density; extra rules 0 markers, 292 rules (same GDS)
      - 782,988 um2 of cells; spares 2.11%, 234.8 um
+   * - testbench by clock period (`bench by period`_)
+     - 16fa284
+     - function steps of both configurations, figures unchanged; revision 2 at 8.0 ns fails on
+       its reset values, a test copy with 8.0 ns reset values passes all twelve runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -421,6 +431,7 @@ Records
 .. _revision 2 eco: eco_rev2.rst
 .. _release 1.1 sign-off: signoff_release11.rst
 .. _release 1.2 sign-off: signoff_release12.rst
+.. _bench by period: bench_period.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -453,3 +464,5 @@ Records
   hand-off
 * `release 1.2 sign-off`_: the release 1.2 run of both configurations, the own checks, the MBIST
   defect runs, the R/B# and spare cases, the hand-off and the timing of the rewired registers
+* `bench by period`_: the testbench's timing words from the clock period, its runs at 8.695 and
+  8.0 ns, the RTL constants tied to 115 MHz, and the DQ input paths behind the capture margin

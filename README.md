@@ -41,10 +41,22 @@ sign-off command on both configurations. It then ran the project's own checks on
 databases, revision 2's MBIST defect runs on its synthesized and final netlists, the R/B# step
 cases, the spare hole case, revision 2's spare case, the BSDL check of both revisions, revision
 2's hand-off views with their check, and the timing of the rewired registers at each corner. The
-later commits change only documents, run records, the picture and the reason text of two
-pending rows. runs/signoff.csv holds the figures of both configurations. The deliverables are revision 2's GDS, netlists, BSDL
+commits up to 3339acf change only documents, run records, the picture and the reason text of two
+pending rows, and those after it the testbench and its checks, as below. runs/signoff.csv holds the figures of both configurations. The deliverables are revision 2's GDS, netlists, BSDL
 description doc/nandseq_rev2.bsd and hand-off views. The release is not signed off, since its
 verdicts are SIGNOFF OPEN and the own electrical check fails on both databases (`dq_pad_load`).
+
+After the release run, commit 16fa284 changed the testbench so that it takes every flash timing
+word from the clock period of its run, by a rule that the specification now states, and can
+judge a part at another core clock (runs/bench_period.rst). The sign-off's function steps
+(design, bench, gatesim, coverage, mutants) ran on both configurations with that testbench and
+gave the release figures unchanged: flash_mbps 57.38, 115,008 cycles, the same MBIST window,
+26 of 30 and 19 of 20 mutants, 98.41% of lines and 96.91% of branches. At 8.0 ns revision 2
+fails on its reset values, and a test copy with the rule's reset values for 8.0 ns passes all
+twelve runs (`make check-period`). Measuring the DQ input paths for the capture arithmetic showed
+that the DQ inputs have no delay cells, so the mode 3 capture's hold side is 0.225 ns short of
+the specification's budget at 8.695 ns. That own miss stands in `signoff/pending` as
+`dq_capture_hold`. The RTL, patches, constraints and flow are those of the release.
 
 Against release 1.1, revision 2 now takes its spare groups by rule (the spare check passes at
 234.8 um, where it failed at 265.8 um), the MBIST defect runs and the R/B# step cases run on it
@@ -63,8 +75,9 @@ failed the spare check at 265.8 um. It is rebuilt from its own commit: check out
 
 Release 1.0 is the chip as taped out: commit d1550cb, on which one `make signoff
 SIGNOFF_ARGS=--record` ran in a clean checkout with build/ empty (runs/signoff_release.rst). Its
-RTL, testbench, constraints and flow are unchanged since; the release 1.1 and 1.2 runs rebuilt
-it and read the same figures. Its BSDL description is doc/nandseq.bsd, and `make handoff HANDOFF_VARIANT=eco`
+RTL, constraints and flow are unchanged since; the release 1.1 and 1.2 runs rebuilt it and read
+the same figures. Its testbench changed after release 1.2 to take its timing words from the clock
+period, with the same results at 8.695 ns (runs/bench_period.rst). Its BSDL description is doc/nandseq.bsd, and `make handoff HANDOFF_VARIANT=eco`
 writes its hand-off views.
 
 ## Targets and results
@@ -104,6 +117,7 @@ the project's own checks in it (`checks`), unless the last column names another 
 | Scan shift through all eight chains | every chain | pass, 6,980 flops | met | checks |
 | No unknown control output after reset | none | pass | met | checks |
 | DQ pad load within the pad's tables | 10 pF | 11.62 pF extracted, 10.10 to 10.17 pF real (runs/dq_pad_load.rst) | open | checks |
+| DQ capture in mode 3, hold side | the specification's budget, at least 0 | -0.225 ns at 8.695 ns with the 0.165 ns DQ input path, no delay cells; +1.165 ns at 8.0 ns | open | `make dq-capture` (runs/bench_period.rst) |
 | Hand-off views against the layout, pad order | no difference | 26 checks pass | met | checks |
 | BSDL of each revision against its RTL and interface | no difference | both pass, read by the BSDL parser | met | checks |
 
@@ -142,20 +156,23 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
 | `make gds` | the whole flow to release 1.0's sealed, filled GDS |
 | `make rev2-src`, `rev2-synth`, `rev2-eco`, `rev2-gds`, `rev2-picture` | revision 2: the patched copy of the RTL and testbench (eco/), its synthesis, the metal-only ECO on release 1.0's final database (flow/eco_rev2.tcl, which chooses its spare groups by rule; `REV2_HELD_MASKS=1` routes below Metal5, see runs/eco_rev2.rst), its sealed, filled GDS, and its picture, of which doc/images/routed_rev2.png is a copy |
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check and the rewired registers' timing at each corner; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture paths; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
+| `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
+| `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, which must fail |
+| `make dq-capture` | after `make handoff`: the DQ input paths from pad to capture register at each corner and the hold side of the mode 3 capture; `DQ_PERIOD=8.0` for another clock period |
 | `make case-rev2-spares` | revision 2's ECO stage with its spare candidates limited to two grid neighbours: the stage must print the miss and the spare check must fail by the same distance |
 | `make rev2-endpoints` | after `make handoff`: setup and hold at the registers that the ECO rewired, at each corner |
 | `make rev2-defects` | the four MBIST defect runs on revision 2's synthesized and final netlists in the four-state simulator, each from X, a random start and all ones |
 | `make checks check` | the project's own checks on the latest database: scan shift, reset outputs, clock tree, spare cells, decap, electrical and floorplan |
 | `make bsdl`, `make check-bsdl` | the BSDL description of each revision (doc/nandseq.bsd, doc/nandseq_rev2.bsd) from the boundary table, and the check of each against its own RTL and IDCODE sentence and the BSDL parser of urjtag (Debian package urjtag, installed by the target if missing) |
-| `make -f tb/bench.mk bench` | the testbench's twelve runs on the RTL; `bench-depth QUEUE_DEPTH=N` at another depth, `bench-defects` the four MBIST defect runs |
+| `make -f tb/bench.mk bench` | the testbench's twelve runs on the RTL, with their time against the sign-off's 40 s; `BENCH_PERIOD=8.0` at another clock period, `bench-depth QUEUE_DEPTH=N` at another depth, `bench-defects` the four MBIST defect runs |
 | `make model` | the protocol models, outside continuous integration (Debian package rumur) |
 
 The sign-off command `signoff` is a tool that the project needs, and only SIGNOFF PASS counts
