@@ -17,7 +17,10 @@ The package ``tb/nsq_tb_pkg.sv`` computes the mode 0 and mode 3 words and the pr
 period. The first reset of every run loads the period and the mode 0 words of the rule into the
 bus check, the flash models and the scoreboard, whose defaults are now 0. The bus check and the
 flash model fail a first reset that finds nothing loaded, and the bench fails a run without
-``+period_ns``. The powerup run expects the rule's mode 0 words at the run's period as the reset
+``+period_ns``. Both were seen to fail once by hand on 16fa284's testbench: the powerup run
+without ``+period_ns`` ended BENCH FAIL on "no +period_ns for clk", and a copy without the load
+at the first reset ended BENCH FAIL with "no timing loaded at the first reset" from both bus
+checks and both flash models. The powerup run expects the rule's mode 0 words at the run's period as the reset
 values. The flash model's board delays moved into the package, since two probe rules use them.
 
 The interleave run's two probes have rules of their own. The short turnaround takes tRHW over
@@ -196,7 +199,8 @@ Not run or not passed
 
 * ``make dq-capture`` fails at 8.695 ns, as listed.
 * The guards of the two interleave probes (the turnaround's bound and the capture probe's
-  difference from the mode 3 edge) were not seen to fail on a bad input.
+  difference from the mode 3 edge) were not seen to fail on a bad input, and the two first-reset
+  checks were seen to fail only by hand, with no case in a make target.
 * The four-state bench (``bench4``), the queue-depth runs and the receive-latency runs were not
   run with the new testbench. The MBIST defect runs, which use the four-state simulator, were.
 * No part at 8.0 ns exists, so the test copy was not synthesized, placed or timed.
