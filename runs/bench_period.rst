@@ -194,6 +194,14 @@ it must with a wrong pad pin name, a wrong register pin name and a missing SPEF.
 input pad, 0.05 to 0.15 ns in these runs, is shorter than the 0.8 ns that the specification's
 budget takes, so the budget is optimistic by up to 0.7 ns as well.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a clean clone of ccbf511 under ``env -i`` (no HOME, so the script made an
+empty one), started on CPUs 8 to 14, with the targets pinning their own work to CPUs 0 to 7. It
+passed 10 of 10 steps in 739 s, among them the new ``check-timing-rule`` (20 s). The commits
+after ccbf511 change documents, run records and the tools README only.
+
 Not run or not passed
 ---------------------
 
