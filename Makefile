@@ -388,6 +388,9 @@ check-timing-rule:
 # must fail on its reset values. With the reset values that the timing rule gives at 8.0 ns
 # (tests/cases/rev2_reset_8ns.patch) every run must pass. With the checkers' mode 0 also left at
 # 8.695 ns (tests/cases/bench_mode0_8695.patch) the powerup run must fail on the strobe spacing.
+# The bench must also fail without +period_ns, with nothing loaded at the first reset
+# (tests/cases/bench_no_load.patch), and with the interleave run's probes taking the mode 3 words
+# (tests/cases/bench_probe_words.patch).
 PERIOD_CASES = $(REV2)/period_cases
 PERIOD_CASE_NS = 8.0
 period_case = python3 scripts/rev2_source.py --out $(PERIOD_CASES)/$(1)/src $(addprefix --patch ,$(REV2_PATCHES) $(2)) \
@@ -418,6 +421,23 @@ check-period:
 	  || { tail -5 $(PERIOD_CASES)/mode0_8695.log; echo "FAIL case mode0_8695: the bench failed for another reason"; exit 1; }; \
 	  grep -h -m 2 '^ERROR' $(PERIOD_CASES)/mode0_8695/bench/powerup.log | sed 's/^/  /'; \
 	  echo "PASS case mode0_8695: seen to fail"
+	@$(PERIOD_CASES)/reset_8ns/bench/nsq_tb +test=powerup > $(PERIOD_CASES)/no_period.log 2>&1; \
+	  grep -v '^- ' $(PERIOD_CASES)/no_period.log | tail -1 | grep -q '^BENCH FAIL' \
+	  && grep -q '^ERROR .* no +period_ns for clk' $(PERIOD_CASES)/no_period.log \
+	  || { tail -5 $(PERIOD_CASES)/no_period.log; echo "FAIL case no_period: the bench did not fail on the missing period"; exit 1; }; \
+	  grep -h -m 1 '^ERROR' $(PERIOD_CASES)/no_period.log | sed 's/^/  /'; echo "PASS case no_period: seen to fail"
+	@$(call period_case,no_load,tests/cases/rev2_reset_8ns.patch tests/cases/bench_no_load.patch,powerup) \
+	  && { echo "FAIL case no_load: the bench passed"; exit 1; }; \
+	  [ $$(grep -c '^ERROR .* no timing loaded at the first reset' $(PERIOD_CASES)/no_load/bench/powerup.log) -eq 4 ] \
+	  || { tail -5 $(PERIOD_CASES)/no_load.log; echo "FAIL case no_load: not every checker failed the first reset"; exit 1; }; \
+	  grep -h -m 4 '^ERROR' $(PERIOD_CASES)/no_load/bench/powerup.log | sed 's/^/  /'; echo "PASS case no_load: seen to fail"
+	@$(call period_case,probe_words,tests/cases/rev2_reset_8ns.patch tests/cases/bench_probe_words.patch,interleave) \
+	  && { echo "FAIL case probe_words: the bench passed"; exit 1; }; \
+	  grep -q '^ERROR .* the short turnaround no longer leaves the poll loop' $(PERIOD_CASES)/probe_words/bench/interleave.log \
+	  && grep -q '^ERROR .* the capture probe equals the mode 3 word' $(PERIOD_CASES)/probe_words/bench/interleave.log \
+	  || { tail -5 $(PERIOD_CASES)/probe_words.log; echo "FAIL case probe_words: a guard did not fail"; exit 1; }; \
+	  grep -h -e 'short turnaround no longer' -e 'capture probe equals' $(PERIOD_CASES)/probe_words/bench/interleave.log \
+	  | sed 's/^/  /'; echo "PASS case probe_words: seen to fail"
 
 # the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
 # checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing

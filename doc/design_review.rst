@@ -528,8 +528,9 @@ testbench, the specification's timing derivations and the interface's registers.
        one where the model's data is valid there, else the edge after it with the RE# low phase
        one cycle longer. At 8.695 ns the probes are the old words, at 8.0 ns 0x0902_0A0D,
        0x0305_043F and 0x0005_2322.
-     - the interleave run at 8.695 ns and, in ``make check-period``, at 8.0 ns; mutants at
-       CI's bars in the sign-off runs of the testbench record
+     - the interleave run at 8.695 ns and, in ``make check-period``, at 8.0 ns, with the case
+       probe_words that fails on both guards; mutants at CI's bars in the sign-off runs of the
+       testbench record
    * - T2
      - The bus check, flash model and scoreboard started with 115 MHz defaults (clk_period
        8.695, 12-cycle strobe spacing) that only set_timing and pulse_reset replaced. The powerup
@@ -540,7 +541,8 @@ testbench, the specification's timing derivations and the interface's registers.
        defaults are 0, and the bus check and flash model fail a first reset that finds nothing
        loaded. The bench fails a run without ``+period_ns``.
      - ``make check-period``: case mode0_8695 (the checkers left at 8.695 ns) fails the
-       powerup run at 8.0 ns with strobes 11.96 cycles apart, and case reset_8ns passes
+       powerup run at 8.0 ns with strobes 11.96 cycles apart, cases no_load and no_period fail on
+       the first-reset and period checks, and case reset_8ns passes
    * - T3
      - No plain ceil-of-ONFI rule gives today's words at 8.695 ns, since mode 3 tCS is 5 cycles
        where ceil(25 / 8.695) is 3. The DQ capture hold arithmetic of the specification gives

@@ -17,10 +17,7 @@ The package ``tb/nsq_tb_pkg.sv`` computes the mode 0 and mode 3 words and the pr
 period. The first reset of every run loads the period and the mode 0 words of the rule into the
 bus check, the flash models and the scoreboard, whose defaults are now 0. The bus check and the
 flash model fail a first reset that finds nothing loaded, and the bench fails a run without
-``+period_ns``. Both were seen to fail once by hand on 16fa284's testbench: the powerup run
-without ``+period_ns`` ended BENCH FAIL on "no +period_ns for clk", and a copy without the load
-at the first reset ended BENCH FAIL with "no timing loaded at the first reset" from both bus
-checks and both flash models. The powerup run expects the rule's mode 0 words at the run's period as the reset
+``+period_ns``. The powerup run expects the rule's mode 0 words at the run's period as the reset
 values. The flash model's board delays moved into the package, since two probe rules use them.
 
 The interleave run's two probes have rules of their own. The short turnaround takes tRHW over
@@ -96,7 +93,8 @@ Runs at 8.0 ns
 --------------
 
 ``make check-period CPUS=0-7 THREADS=8`` (3 min) makes three copies of revision 2 with
-``scripts/rev2_source.py`` and runs them at 8.0 ns:
+``scripts/rev2_source.py`` and runs them at 8.0 ns. Its three further cases, added after ec004c3
+and run with ``CPUS=0-13 THREADS=14`` (4.5 min for all six), are below the table.
 
 =========== ================================================= ======================================
 Copy        Change                                            Result
@@ -127,6 +125,16 @@ checkers. The mode0_8695 copy puts the second back and fails as T2 predicts::
    ERROR 37636.0 ns: ch0 poll loop: command 90 26.00 cycles after the status capture, bound 25.0
    ERROR 37900.0 ns ch0 bus: data strobes 11.96 cycles apart, 12 expected
 
+The three further cases check the bench's own guards on the test copy at 8.0 ns. The powerup run
+without ``+period_ns`` (case no_period) ended BENCH FAIL on "no +period_ns for clk". With the load
+at the first reset taken out (no_load, tests/cases/bench_no_load.patch) both bus checks and both
+flash models failed on "no timing loaded at the first reset". With both interleave probes taking
+the mode 3 words (probe_words, tests/cases/bench_probe_words.patch) the interleave run failed on
+both guards::
+
+   ERROR 659756.3 ns: the short turnaround no longer leaves the poll loop to set the bound
+   ERROR 818256.3 ns: the capture probe equals the mode 3 word
+
 The workload of the test copy at 8.0 ns gives flash_mbps 62.34 (cycles 125000, window 118,756 to
 1,118,756 ns), against 57.38 at 8.695 ns. The sign-off's bench step ran on the test copy at 8.0 ns
 through a temporary configuration in build/ whose design description differs from the copy's
@@ -149,7 +157,7 @@ Runs, one CPU each     Period     Repeats   Elapsed together       Margin
 ====================== ========== ========= ====================== ======================
 release 1.0            8.695 ns   3         32.5 to 36.7 s         +7.5 to +3.3 s
 revision 2             8.695 ns   2         33.4 and 45.9 s        +6.6 and -5.9 s
-test copy              8.0 ns     5         31.2 to 43.9 s         +8.8 to -3.9 s
+test copy              8.0 ns     6         31.2 to 47.1 s         +8.8 to -7.1 s
 ====================== ========== ========= ====================== ======================
 
 Where the target printed both, the simulator's own CPU time was within 0.1 s of the elapsed time,
@@ -206,9 +214,6 @@ Not run or not passed
 ---------------------
 
 * ``make dq-capture`` fails at 8.695 ns, as listed.
-* The guards of the two interleave probes (the turnaround's bound and the capture probe's
-  difference from the mode 3 edge) were not seen to fail on a bad input, and the two first-reset
-  checks were seen to fail only by hand, with no case in a make target.
 * The four-state bench (``bench4``), the queue-depth runs and the receive-latency runs were not
   run with the new testbench. The MBIST defect runs, which use the four-state simulator, were.
 * No part at 8.0 ns exists, so the test copy was not synthesized, placed or timed.

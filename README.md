@@ -165,7 +165,7 @@ flat.
 | `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture paths; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
 | `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
-| `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, which must fail |
+| `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, with nothing loaded at the first reset, with the probes on the mode 3 words, and without `+period_ns`, each of which must fail |
 | `make dq-capture` | after `make handoff`: the DQ input paths from pad to capture register at each corner and the hold side of the mode 3 capture; `DQ_PERIOD=8.0` for another clock period |
 | `make case-rev2-spares` | revision 2's ECO stage with its spare candidates limited to two grid neighbours: the stage must print the miss and the spare check must fail by the same distance |
 | `make rev2-endpoints` | after `make handoff`: setup and hold at the registers that the ECO rewired, at each corner |
