@@ -207,8 +207,10 @@ Continuous integration
 
 ``.ci/run`` ran on a clean clone of ccbf511 under ``env -i`` (no HOME, so the script made an
 empty one), started on CPUs 8 to 14, with the targets pinning their own work to CPUs 0 to 7. It
-passed 10 of 10 steps in 739 s, among them the new ``check-timing-rule`` (20 s). The commits
-after ccbf511 change documents, run records and the tools README only.
+passed 10 of 10 steps in 739 s, among them the new ``check-timing-rule`` (20 s). It ran again
+the same way on a clean clone of efb1081, which adds the further cases of ``make
+check-period``, and passed 10 of 10 steps in 722 s. The commits after efb1081 change this record
+only.
 
 Not run or not passed
 ---------------------
