@@ -1,6 +1,7 @@
 """Writes revision 2's sources: a copy of the RTL and testbench with the patches of eco/ applied,
 and a design description that names the copies, so that sign-off and the flow read revision 2
-while the project's own files stay those of release 1.0."""
+while the project's own files stay those of release 1.0. The 125 MHz speed grade is made the same
+way, with its own patch on top and its clock period and flow inputs in the description."""
 
 import argparse
 import json
@@ -15,6 +16,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the patched copy, under build/")
     parser.add_argument("--patch", action="append", default=[], help="a patch to apply, from the project root")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--clock", action="append", default=[],
+                        help="PORT=NS: the period and target of a clock, for a speed grade")
+    parser.add_argument("--flow-config", help="the flow configuration that the description names")
+    parser.add_argument("--flow-sdc", action="append", default=[], help="the constraints that the description names")
     args = parser.parse_args()
 
     root = os.getcwd()
@@ -48,6 +53,20 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench.get("inc", [])]
+    for entry in args.clock:
+        port, _, period = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"rev2_source: --clock {entry} names no clock of the design")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
+    for path in [design["flow"]["config"]] + design["flow"]["sdc"]:
+        if not os.path.exists(path):
+            sys.exit(f"rev2_source: {path} is missing")
     for key in ("files", "inc"):
         for path in design[key] + bench[key]:
             if not os.path.exists(path):
