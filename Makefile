@@ -14,21 +14,34 @@ include ci.mk
 BUILD ?= build/nandseq
 export NSQ_BUILD := $(abspath $(BUILD))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# the flow configuration, the flow's constraints, the functional constraints that synthesis and
+# the ECO read, and the prefix of each mode's constraints: release 1.0's unless a speed grade's
+# targets (g125-*) give others
+DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SDC ?= flow/nandseq_flow.sdc
+FUNC_SDC ?= constraints/nandseq_func.sdc
+MODE_SDC_PREFIX ?= nandseq
+SIGNOFF_CONFIG ?= signoff/nandseq.toml
+FLOW_EXTRA_INPUTS ?=
 THREADS ?= 8
 PYTHON_EXE ?= python3
 CPUS ?= 0-7
 
 FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(NSQ_BUILD)/flow NUM_CORES=$(THREADS)
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(NSQ_BUILD)/flow NUM_CORES=$(THREADS)
 RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/base
 REPORTS = $(NSQ_BUILD)/flow/reports/ihp-sg13g2/nandseq/base
 STAMPS = $(NSQ_BUILD)/stamps
 STAMP = scripts/content_stamp.sh
 NETLIST = $(NSQ_BUILD)/synth/nandseq.v
 
-SYNTH_INPUTS = design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk \
-  constraints/nandseq_common.sdc constraints/nandseq_ports.sdc constraints/nandseq_func.sdc
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk \
+  constraints/nandseq_common.sdc constraints/nandseq_ports.sdc constraints/nandseq_func.sdc \
+  $(filter-out constraints/nandseq_func.sdc,$(FUNC_SDC))
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/nandseq_flow.sdc constraints/nandseq_common.sdc \
+  $(filter-out flow/config.mk flow/nandseq_flow.sdc,$(FLOW_CONFIG) $(FLOW_SDC)) $(FLOW_EXTRA_INPUTS) \
   constraints/nandseq_ports.sdc \
   flow/floorplan_pre.tcl flow/pad_ring.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl
@@ -63,7 +76,7 @@ $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(dir $@)
-	taskset -c $(CPUS) $(SYNTH_RUN) $(dir $@) constraints/nandseq_func.sdc $(RTL_FILES) > $(dir $@)synth.log 2>&1 \
+	taskset -c $(CPUS) $(SYNTH_RUN) $(dir $@) $(FUNC_SDC) $(RTL_FILES) > $(dir $@)synth.log 2>&1 \
 	  || (tail -20 $(dir $@)synth.log; exit 1)
 
 # floorplan: pad ring, macros, rows, power grid, scan swap
@@ -73,7 +86,7 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/flow/nandseq_flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
 # placement through global placement, scan stitch, repair and detailed placement
@@ -119,7 +132,7 @@ eco: $(ECO_RESULTS)/6_final.odb
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $(ECO_INPUTS)
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
-	$(FLOW) run CORNERS=slow ECO_SDC=$(CURDIR)/constraints/nandseq_func.sdc \
+	$(FLOW) run CORNERS=slow ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_report
@@ -167,7 +180,7 @@ HANDOFF_CORNERS = slow:1.12 typ:1.0 fast:0.88
 BSDL_FILE ?= doc/nandseq.bsd
 
 HANDOFF_VIEWS = nandseq.gds nandseq.v nandseq_supplies.v nandseq.lef bondpad_70x70.lib nandseq.bsd \
-  $(foreach mode,$(HANDOFF_MODES),nandseq_$(mode).sdc constraints/nandseq_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),nandseq_$(mode).sdc constraints/$(MODE_SDC_PREFIX)_$(mode).sdc) \
   $(foreach entry,$(HANDOFF_CORNERS),nandseq_$(firstword $(subst :, ,$(entry))).spef nandseq_$(firstword $(subst :, ,$(entry))).lib)
 
 HANDOFF_RUN = $(FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) run
@@ -179,7 +192,7 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_RESULTS)/6_final.odb
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	for mode in $(HANDOFF_MODES); do \
 	  { echo 'set ::clock_tree_built 1'; \
-	    echo "source [file join [file dirname [file normalize [info script]]] constraints nandseq_$$mode.sdc]"; \
+	    echo "source [file join [file dirname [file normalize [info script]]] constraints $(MODE_SDC_PREFIX)_$$mode.sdc]"; \
 	    echo 'set_propagated_clock [all_clocks]'; } > $(HANDOFF)/nandseq_$$mode.sdc; \
 	done
 	$(HANDOFF_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
@@ -463,6 +476,34 @@ signoff: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) --no-print-directory dq-capture || verdict=1; \
 	exit $$verdict
 
+# The 125 MHz speed grade: revision 2's sources with grade125/g125_rtl.patch on top and the clock
+# at 8.0 ns in their design description, laid out anew from synthesis in build/nandseq_125 by the
+# stages above with the grade's flow configuration and constraints. make g125-STAGE runs STAGE for
+# the grade: g125-synth, g125-floorplan, g125-place, ..., g125-eco, g125-gds, g125-picture,
+# g125-handoff, g125-check, g125-layout-check, g125-early.
+G125 = build/nandseq_125
+G125_SRC = $(G125)/src
+G125_STAMPS = $(abspath $(G125))/stamps
+G125_PATCHES = $(REV2_PATCHES) grade125/g125_rtl.patch
+G125_RTL_FILES = $(patsubst rtl/%,$(G125_SRC)/rtl/%,$(RTL_FILES))
+G125_RESULTS = $(abspath $(G125))/flow/results/ihp-sg13g2/nandseq/eco
+G125_VARS = BUILD=$(G125) DESIGN_JSON=$(G125_SRC)/design.json RTL_FILES="$(G125_RTL_FILES)" \
+  FLOW_CONFIG=flow/config_125.mk FLOW_SDC=flow/nandseq_125_flow.sdc FUNC_SDC=constraints/nandseq_125_func.sdc \
+  FLOW_EXTRA_INPUTS=flow/regions_125.tcl MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
+  HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd
+
+.PHONY: g125-src
+g125-src: $(G125_SRC)/design.json
+$(G125_STAMPS)/src: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(G125_PATCHES) scripts/rev2_source.py \
+	  flow/config_125.mk constraints/nandseq_125_func.sdc
+$(G125_SRC)/design.json: $(G125_STAMPS)/src
+	python3 scripts/rev2_source.py --out $(G125_SRC) $(addprefix --patch ,$(G125_PATCHES)) --clock clk=8.0 \
+	  --flow-config flow/config_125.mk --flow-sdc constraints/nandseq_125_func.sdc
+
+g125-%: g125-src
+	@$(MAKE) --no-print-directory $(G125_VARS) $*
+
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them
 check: $(NSQ_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
@@ -474,7 +515,7 @@ layout-check: $(RESULTS)/3_place.odb
 
 # every mode's constraints on the placed design
 early: $(NSQ_BUILD)/3_place.def
-	signoff run signoff/nandseq.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 clean:
 	rm -rf $(NSQ_BUILD)

@@ -2,12 +2,21 @@ if {![info exists nsq_test_controls]} {
   set nsq_test_controls fixed
 }
 
+# the core clock of the speed grade: 115 MHz unless the grade's constraints set another, with
+# 3% of the period as setup uncertainty
+if {![info exists nsq_core_period]} {
+  set nsq_core_period 8.695
+}
+if {![info exists nsq_core_uncertainty]} {
+  set nsq_core_uncertainty 0.261
+}
+
 # clocks
 if {$nsq_mode eq "shift"} {
   set core_period 50.0
   set host_period 50.0
 } else {
-  set core_period 8.695
+  set core_period $nsq_core_period
   set host_period 10.0
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -22,7 +31,7 @@ if {$nsq_mode ne "bscan"} {
 if {$nsq_mode eq "shift"} {
   set_clock_uncertainty -setup 1.5 [get_clocks {clk host_rx_clk host_tx_clk}]
 } else {
-  set_clock_uncertainty -setup 0.261 [get_clocks clk]
+  set_clock_uncertainty -setup $nsq_core_uncertainty [get_clocks clk]
   set_clock_uncertainty -setup 0.3 [get_clocks host_rx_clk]
   if {$nsq_mode ne "bscan"} {
     set_clock_uncertainty -setup 0.3 [get_clocks host_tx_clk]

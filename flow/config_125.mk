@@ -1,0 +1,9 @@
+# the 125 MHz speed grade: release 1.0's flow and macro placement with the core clock at 8.0 ns;
+# the build folder, netlist and sources are the grade's (make g125-*)
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(NSQ_ROOT)/flow/nandseq_125_flow.sdc
+
+# each SRAM's read capture registers in a strip along its pin edge
+export PRE_GLOBAL_PLACE_TCL = $(NSQ_ROOT)/flow/regions_125.tcl
+export CAPTURE_DEPTH = 30
