@@ -13,6 +13,10 @@ the design handed off now. Revision 2 differs from release 1.0 in three places o
 the ID register, STATUS[18] and [19], which report each channel's R/B# (R/B# in STATUS), and the
 IDCODE (JTAG). Everything else in this specification holds for both revisions.
 
+The 125 MHz speed grade has revision 2's function with a core clock of 8.0 ns. At the ports and
+registers it differs from revision 2 only in the reset values of TIMING0 to TIMING2 and CONTROL
+(Registers).
+
 Ports
 -----
 
@@ -293,7 +297,7 @@ by writing 1, and a set in the cycle of the clearing write wins.
 Addr   Name        Access Reset        Fields
 ====== =========== ====== ============ ==============================================================
 0x00   ID          RO     see fields   identification, 0x4E530001 in release 1.0 and 0x4E530002 in
-                                       revision 2
+                                       revision 2 and the speed grade
 0x01   STATUS      RO,W1C see fields   [0] ch0 microcode valid, [1] ch1 microcode valid, [2] MBIST
                                        requested or running, [3] protocol_error (W1C),
                                        [4] ucode_rejected (W1C), [5] an error completion is waiting,
@@ -336,6 +340,13 @@ CONTROL     [0]       WP# level (0 after reset: write protected)
 The reset values are timing mode 0 for every ONFI revision at a ``clk`` period of 8.695 ns:
 phases of 6 cycles with capture at cycle 6, tWB 24, tWHR 14, tRHW 24, tADL 47, tCCS 58, tRHZ 24,
 tRR 5, tCS 9, WP# low and a poll gap of 16. They meet mode 0 at any longer period.
+
+The speed grade's reset values are mode 0 at 8.0 ns: TIMING0 0x00076767, TIMING1 0x32190F19,
+TIMING2 0x0509193F and CONTROL 0x00001100, that is phases of 7 cycles low and 6 high with
+capture at cycle 7, tWB 25, tWHR 15, tRHW 25, tADL 50, tCCS 63, tRHZ 25, tRR 5, tCS 9, WP# low
+and a poll gap of 17. They also meet mode 0 at any longer period. The grade has revision 2's ID
+and IDCODE, so a host tells it apart by the reset value of TIMING0, read before the first write
+to TIMING0.
 
 A host computes the words for its part's clock by the rule of the specification: each field is
 its bound in ns divided by the ``clk`` period and rounded up, and phases take at least two cycles.
@@ -420,8 +431,9 @@ BYPASS        1111   bypass, 1        also every unused code
 
 In release 1.0, IDCODE 0x14E53001 is version 1, part number 0x4E53, manufacturer field 0 and bit
 0 set. In revision 2, IDCODE 0x24E53001 is version 2, with the same part number, manufacturer
-field and bit 0. The chip has no HIGHZ, CLAMP, INTEST or USERCODE instruction. The BSDL
-description of release 1.0 is ``doc/nandseq.bsd``, and that of revision 2 ``doc/nandseq_rev2.bsd``.
+field and bit 0. The speed grade has revision 2's IDCODE. The chip has no HIGHZ, CLAMP, INTEST or
+USERCODE instruction. The BSDL description of release 1.0 is ``doc/nandseq.bsd``, and that of
+revision 2 and the speed grade ``doc/nandseq_rev2.bsd``.
 
 The MBIST data register captures {fail[9:0], running, done} in Capture-DR: bit 0 done, bit 1
 running, and bits 2 to 11 the fail bits of channel 0's microcode SRAM, channel 0's banks 0 to 3,

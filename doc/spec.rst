@@ -15,7 +15,9 @@ sign-off level, ``nandseq``. The RTL top ``nandseq`` holds the pad instances, th
 register and the TAP, and instantiates the core ``nsq_core``. Everything seen at the ports and
 registers is specified in the interface specification, and this document gives the plan behind
 it. It describes two revisions of the chip: release 1.0, as taped out, and revision 2, the design
-handed off now, which is made from release 1.0 by a change of its metal layers (Revisions).
+handed off now, which is made from release 1.0 by a change of its metal layers (Revisions). A
+speed grade with revision 2's function runs the core clock at 125 MHz and is laid out anew (Speed
+grade at 125 MHz).
 
 Data flow
 ---------
@@ -106,6 +108,9 @@ Mode        Clocks                           Settings
 ``mbist``   as func                          BIST ports of all ten SRAMs active
 ``bscan``   as func                          EXTEST: boundary register drives the output pads
 =========== ================================ ===================================================
+
+The speed grade runs ``clk`` at 8.0 ns with a setup uncertainty of 0.24 ns in func, mbist and
+bscan. Its other clocks and the shift mode are as above (Speed grade at 125 MHz).
 
 Resets
 ------
@@ -406,7 +411,8 @@ CONTROL  0x00001000     0x00001000               0x00001100     0x00001100
 ======== ============== ======================== ============== ========================
 
 The words in parentheses carry tADL 400 ns. CONTROL is shown with WP# low. The reset values meet
-mode 0 at 8.695 ns and any longer period. A part with a shorter period needs its own reset values.
+mode 0 at 8.695 ns and any longer period. A part with a shorter period needs its own reset values,
+as the speed grade has.
 
 tWB is a maximum in the flash and a wait here. The sequencer does not poll a LUN until tWB after
 the confirm command, so a poll never sees the LUN ready before it has gone busy. tRHZ is the
@@ -782,6 +788,9 @@ and east:
 * Soft blockages keep the placer out of the channels between banks, except for each bank's own
   capture registers.
 
+The speed grade keeps this placement and the macro positions, and holds each SRAM's capture
+registers in a strip at its pins (Speed grade at 125 MHz).
+
 Spare-cell groups (nand2, nor2, inv, buf, mux2 and one scan flop, inputs tied) take at least 2%
 of the cell area, on a 250 um grid with extra groups along each SRAM block and in the
 pad bands, so every cell is within 250 um of a group. A group is a set of cells named
@@ -861,15 +870,37 @@ Timing budgets
 Budgets are at the slow corner with 5% OCV. Every port delay counts from its clock's edge at the
 clock pad, so the tree's insertion falls inside each port budget, as the sign-off limits time
 pads. Setup uncertainty is 3% of the
-period (0.261 ns for ``clk``, 0.3 ns for ``host_rx_clk``, 1.5 ns for ``tck``) and hold
-uncertainty 50 ps.
+period (0.261 ns for ``clk``, 0.24 ns in the speed grade, 0.3 ns for ``host_rx_clk``, 1.5 ns
+for ``tck``) and hold uncertainty 50 ps.
+
+The SRAM and capture register figures are read from the slow-corner Liberty views of both macros
+(1.08 V, 125 C) and of the standard cells, at a clock transition of 0.107 ns. A_DOUT drives
+0.01 pF, the scan flop's D pin (0.0026 pF) and the wire to it. Every capture register becomes a
+scan flop (sg13g2_sdfrbpq_1), so its setup is that flop's, taken at A_DOUT's own transitions
+(0.082 ns rising, 0.066 ns falling). The macro input setups are taken at an input transition of
+0.107 ns and are the same for both macros. Delays are derated by 5%, setups are not.
+
+======================================= ================== =========
+Slow corner, clock transition 0.107 ns  Rising             Falling
+======================================= ================== =========
+512x32 A_CLK to A_DOUT                  6.45 ns (6.77 ns)  6.33 ns
+256x32 A_CLK to A_DOUT                  5.19 ns (5.45 ns)  5.08 ns
+sg13g2_sdfrbpq_1 D setup                0.32 ns            0.33 ns
+A_MEN setup                             0.32 ns            0.45 ns
+A_WEN setup                             0.31 ns            0.44 ns
+A_REN setup                             -0.07 ns           0.12 ns
+A_ADDR setup                            -0.73 ns           -0.60 ns
+======================================= ================== =========
+
+The derated read is in parentheses. Every setup grows as the clock edge gets sharper, so a
+clock transition below 0.107 ns costs margin: at the sharpest edge of its table the flop's setup
+is 0.36 ns and that of A_MEN 0.54 ns.
 
 =============================== ==================================================================
 Path                            Budget
 =============================== ==================================================================
-512x32 A_DOUT to ``dout_q``     8.695 - 0.261 - 6.77 (6.45 derated) - 0.15 setup = 1.51 ns for wire
-                                and skew
-256x32 A_DOUT to ``dout_q``     8.695 - 0.261 - 5.46 - 0.15 = 2.82 ns
+512x32 A_DOUT to ``dout_q``     8.695 - 0.261 - 6.77 - 0.33 = 1.33 ns for wire and skew
+256x32 A_DOUT to ``dout_q``     8.695 - 0.261 - 5.45 - 0.33 = 2.65 ns for wire and skew
 poll loop cycle 1               DQ input register, compare, select and A_ADDR setup within 8.43 ns
 flash outputs (two cycles)      17.39 - 0.261 - 3.9 = 13.2 ns for 3.5 ns insertion, clock to
                                 output and a 4.3 ns pad at 10 pF
@@ -897,6 +928,34 @@ JTAG TDO                        launched at TCK's fall, captured at the next ris
                                 slow corner and 0.26 ns at typical. It meets at a TCK of at most
                                 18.1 MHz.
 =============================== ==================================================================
+
+The speed grade has these budgets at 8.0 ns:
+
+=============================== ==================================================================
+Path                            Budget at 8.0 ns
+=============================== ==================================================================
+512x32 A_DOUT to ``dout_q``     8.0 - 0.24 - 6.77 - 0.33 = 0.66 ns for wire and skew
+256x32 A_DOUT to ``dout_q``     8.0 - 0.24 - 5.45 - 0.33 = 1.98 ns for wire and skew
+bank inputs                     8.0 - 0.24 - 0.45 = 7.31 ns from the clock of the launching
+                                register to A_MEN and A_WEN, and 8.0 - 0.24 - 0.12 = 7.64 ns to
+                                A_REN, for the register, the bank's arbitration and the wire
+poll loop cycle 1               DQ input register, compare and select within 7.76 + 0.60 =
+                                8.36 ns to A_ADDR, whose setup is negative, and the fetch
+                                decision within 7.76 - 0.45 = 7.31 ns to A_MEN
+flash outputs (two cycles)      16.0 - 0.24 - 3.9 = 11.86 ns for 3.5 ns insertion, clock to
+                                output and a 4.3 ns pad at 10 pF
+flash inputs (two cycles)       16.0 - 0.24 - 4.3 = 11.46 ns for the input pad and wire
+flash input hold                as at 8.695 ns
+DQ capture in mode 3            DQ capture point gives the margins at 8.0 ns, which must be met,
+                                and at 8.695 ns, at which a grade part may also run
+host link and JTAG              as at 8.695 ns, since ``host_rx_clk`` and ``tck`` are unchanged.
+                                TDO stays limited by its pad at a 20 MHz TCK
+=============================== ==================================================================
+
+Skew between a bank's A_CLK and its own registers moves margin from one side of the macro to the
+other. An A_CLK that arrives early adds to the read budget and takes as much from the inputs,
+and a late one does the reverse. The read budget is the smaller, but the inputs pay for any help
+it gets, so each bank's clock skew is planned against both rows.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -1116,7 +1175,7 @@ Revisions
 
 Release 1.0 is the chip as taped out. Its RTL, testbench and flow are kept as they are, so that
 the flow still builds its database and GDS, and every figure in this document comes from release
-1.0 unless it names revision 2.
+1.0 unless it names revision 2 or the speed grade.
 
 Revision 2 lets the host read each channel's R/B# and tells itself apart from release 1.0:
 
@@ -1150,3 +1209,69 @@ Revision 2's layout is an ECO on release 1.0's final routed database that change
 layers only. It uses spare cells that the floorplan placed for this purpose and rewires existing
 cells where a constant changes, and no cell is added, removed or moved. The spare cells used, the
 nets rerouted and the checks on the result are in the run record of the revision 2 ECO.
+
+Speed grade at 125 MHz
+----------------------
+
+The speed grade ``nandseq_125`` has revision 2's function with ``clk`` at 125 MHz (8.0 ns), so
+each channel moves 31.25 MB/s at its peak and the chip 62.5 MB/s. It has release 1.0's package,
+pads, pad order, die of 2,640 um square and pad ring, and fits the same board. The host link
+stays at 100 MHz, and TCK and scan shift at 20 MHz. Its layout is made anew from synthesis at
+8.0 ns with every mask new, and is not an ECO.
+
+========================= =================== ======================== =========================
+Item                      Release 1.0         Revision 2               Speed grade
+========================= =================== ======================== =========================
+sign-off configuration    ``nandseq``         ``nandseq_rev2``         ``nandseq_125``
+``clk`` period            8.695 ns            8.695 ns                 8.0 ns
+``clk`` setup uncertainty 0.261 ns            0.261 ns                 0.24 ns
+TIMING0 reset             0x00066666          0x00066666               0x00076767
+TIMING1 reset             0x2F180E18          0x2F180E18               0x32190F19
+TIMING2 reset             0x0509183A          0x0509183A               0x0509193F
+CONTROL reset             0x00001000          0x00001000               0x00001100
+program length entries    not reset           not reset                reset to 0
+STATUS[18], [19]          read 0              R/B#                     R/B#
+ID register               0x4E530001          0x4E530002               0x4E530002
+IDCODE                    0x14E53001          0x24E53001               0x24E53001
+BSDL description          ``doc/nandseq.bsd`` ``doc/nandseq_rev2.bsd`` ``doc/nandseq_rev2.bsd``
+layout                    from synthesis at   metal-only ECO of        from synthesis at 8.0 ns,
+                          8.695 ns            release 1.0              every mask new
+SRAM capture registers    left to the placer  as release 1.0           in a strip at the pins
+========================= =================== ======================== =========================
+
+The RTL is release 1.0's with revision 2's patch in ``eco/`` and the grade's patch in
+``grade125/``, applied to a copy under ``build/`` by ``make g125-src``. The copy's design
+description gives ``clk`` a period and target of 8.0 ns, so the testbench runs the grade at
+8.0 ns and takes its timing words from the rule. The grade's patch makes two changes:
+
+* The reset values of TIMING0 to TIMING2 and CONTROL in ``nsq_config`` become the mode 0 words of
+  the timing rule at 8.0 ns (Timing words from the clock period), and the reset copies in
+  ``nsq_timing_gen`` follow them: strobe phases of 7 cycles low and 6 high, capture at cycle 7,
+  tRHW and tRHZ of 25, tCS of 9 and a poll gap of 17.
+* Every program length entry of ``nsq_buffer`` is reset to 0. An entry not yet written since
+  reset can be read while no slot is open, and in four-state simulation it left ``data_ready``
+  unknown there.
+
+No register is added, so the cycle counts of this document hold for the grade, those of the
+status-poll loop included. The reset words meet mode 0 at 8.0 ns and at any longer period, so a
+grade part can also run at 115 MHz. The grade keeps revision 2's ID and IDCODE, which the
+testbench expects, and revision 2's BSDL description. A host tells the grades apart by the reset
+value of TIMING0, read before its first write to TIMING0.
+
+The goal for the workload's sustained throughput is at least 56.25 MB/s, 90% of the peak. The
+workload run of the grade's bench step at 8.0 ns (``signoff run signoff/nandseq_125.toml --only
+lock,design,bench``) gives ``bench_flash_mbps`` 62.34 MB/s.
+
+The grade's constraints set ``clk`` to 8.0 ns with 0.24 ns (3%) of setup uncertainty and take
+everything else from release 1.0's, so the flash ports keep their windows of two cycles, 16 ns
+at 8.0 ns. The budgets at 8.0 ns are in Timing budgets, and the DQ capture margins at both
+periods in DQ capture point.
+
+The floorplan and macro positions are release 1.0's, so each microcode SRAM sits beside its
+sequencer as there. The grade's flow configuration adds one placement region per SRAM, which
+holds the macro's 32 capture registers (``dout_q``) in a strip 30 um deep along its pin edge, one
+halo (20 um) away from the macro: south of channel 0's macros (R0) and west of channel 1's
+(R270). Where a strip lies in a bank block's channel, that channel's soft blockage is removed.
+The read path of a 512x32 bank, with 0.66 ns for wire and skew, then runs no farther than the
+halo and the strip. The clock structure, power grid, spare cells, decap, scan and MBIST are as
+for release 1.0.
