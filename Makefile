@@ -490,7 +490,8 @@ G125_RESULTS = $(abspath $(G125))/flow/results/ihp-sg13g2/nandseq/eco
 G125_VARS = BUILD=$(G125) DESIGN_JSON=$(G125_SRC)/design.json RTL_FILES="$(G125_RTL_FILES)" \
   FLOW_CONFIG=flow/config_125.mk FLOW_SDC=flow/nandseq_125_flow.sdc FUNC_SDC=constraints/nandseq_125_func.sdc \
   FLOW_EXTRA_INPUTS=flow/regions_125.tcl MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
-  HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd
+  HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd FLOORPLAN_LIMITS=signoff/nandseq_125.limits.toml \
+  FLOORPLAN_BAD=tests/cases/floorplan_bad_125.mk:capture.registers.in.the.10.um.strip
 
 .PHONY: g125-src
 g125-src: $(G125_SRC)/design.json
@@ -504,10 +505,45 @@ $(G125_SRC)/design.json: $(G125_STAMPS)/src
 g125-%: g125-src
 	@$(MAKE) --no-print-directory $(G125_VARS) $*
 
-# floorplan and scan targets on the placed design; the settings in tests/cases must fail them
+# the project's own checks on the grade's final database and netlists: clock tree, spares, decap,
+# electrical limits, scan shift and reset outputs, then the floorplan check on its placement
+G125_CHECK_VARS = CHECK_RESULTS=$(G125_RESULTS) CHECK_DB=$(G125_RESULTS)/6_final.odb \
+  CHECK_SYNTH=$(abspath $(G125))/synth/nandseq.v CHECK_BUILD=build/checks/g125 CHECK_SDC=constraints/nandseq_125_func.sdc \
+  CHECK_STITCH_LOG=$(abspath $(G125))/flow/logs/ihp-sg13g2/nandseq/base/3_3_place_gp.log
+.PHONY: g125-checks g125-bench4 g125-defects g125-bsdl
+g125-checks: g125-src
+	$(MAKE) -k --no-print-directory checks $(G125_CHECK_VARS)
+
+# the grade's twelve runs in four states at 8.0 ns, and its MBIST defect runs on the synthesized and
+# final netlists
+g125-bench4: g125-src
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4 SIM4_SRC=$(G125_SRC) BENCH_PERIOD=8.0 \
+	  SIM4_BUILD=build/bench4/g125
+
+g125-defects: g125-src
+	rm -rf build/defects/g125
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -k -j$(DEFECT_JOBS) -f tools/sim.mk bench4-defect-cases \
+	  SIM4_SRC=$(G125_SRC) BENCH_PERIOD=8.0 SIM4_BUILD=build/defects/g125 \
+	  SIM4_NETLISTS="synth:$(abspath $(G125))/synth/nandseq.v final:$(G125_RESULTS)/6_final.v"
+
+# revision 2's BSDL description against the grade's RTL, which keeps revision 2's IDCODE
+g125-bsdl: g125-src
+	$(MAKE) --no-print-directory check-bsdl-rev2 BSDL_REV2_RTL=$(G125_SRC)/rtl BSDL_REV2_SOURCE=$(G125_SRC)/design.json
+
+# floorplan and scan targets on the placed design; the settings in tests/cases must fail them, and
+# a speed grade's too (FLOORPLAN_BAD: settings:the expected FAIL line as a pattern without spaces)
+FLOORPLAN_LIMITS ?= signoff/nandseq.limits.toml
+FLOORPLAN_BAD ?=
 check: $(NSQ_BUILD)/3_place.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --limits $(FLOORPLAN_LIMITS)
 	! python3 scripts/check_floorplan.py --def $< --config tests/cases/floorplan_bad.mk > $(NSQ_BUILD)/check_bad.log
+	@for case in $(FLOORPLAN_BAD); do \
+	  python3 scripts/check_floorplan.py --def $< --config $${case%%:*} --limits $(FLOORPLAN_LIMITS) \
+	    > $(NSQ_BUILD)/check_bad_case.log 2>&1 && { cat $(NSQ_BUILD)/check_bad_case.log; echo "FAIL case $${case%%:*}: the check passed"; exit 1; }; \
+	  grep '^FAIL' $(NSQ_BUILD)/check_bad_case.log | grep -q "$${case#*:}" \
+	    || { cat $(NSQ_BUILD)/check_bad_case.log; echo "FAIL case $${case%%:*}: the check failed for another reason"; exit 1; }; \
+	  grep '^FAIL' $(NSQ_BUILD)/check_bad_case.log | sed 's/^/  /'; echo "PASS case $${case%%:*}: seen to fail"; \
+	done
 
 # legal placement, fixed macros and connected supplies
 layout-check: $(RESULTS)/3_place.odb

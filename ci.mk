@@ -1,8 +1,9 @@
 # continuous integration: each step is judged on its own by scripts/ci.sh, in this order
-CI_STEPS = ci-function ci-rev2 check-rb-steps check-timing-rule place check layout-check equiv equiv-bad ci-early
+CI_STEPS = ci-function ci-rev2 check-rb-steps check-timing-rule place check layout-check equiv equiv-bad ci-early \
+  ci-g125 g125-place g125-check ci-g125-early
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-rev2 ci-early
+.PHONY: ci ci-function ci-rev2 ci-early ci-g125 ci-g125-early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -17,3 +18,11 @@ ci-rev2: rev2-src
 # every mode's constraints on the placed design
 ci-early: $(NSQ_BUILD)/3_place.def
 	signoff run signoff/nandseq.toml --early $< --out build/ci/early -j $(CI_CORES)
+
+# the 125 MHz speed grade: lock, design description and testbench at 8.0 ns, and every mode's
+# constraints on its placed design
+ci-g125: g125-src
+	signoff run signoff/nandseq_125.toml --only lock,design,bench --out build/ci/g125 -j $(CI_CORES)
+
+ci-g125-early: g125-place
+	signoff run signoff/nandseq_125.toml --early build/nandseq_125/3_place.def --out build/ci/g125_early -j $(CI_CORES)

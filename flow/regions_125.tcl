@@ -2,7 +2,7 @@
 # a strip along the macro's pin edge, so that the read path from A_DOUT, which leaves about 0.67 ns
 # at 8.0 ns for a 512x32 bank, takes no wire across a neighbouring macro. The strip starts a halo
 # from the macro and is CAPTURE_DEPTH deep; where it lies in a bank block's channel, the channel's
-# soft blockage gives way to it.
+# soft blockage is removed.
 source [file join [file dirname [info script]] regions.tcl]
 
 set block [ord::get_db_block]
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   utl::info FLW 933 "capture strip of $name: $count registers in [format {%.1f %.1f %.1f %.1f} {*}[lmap v $strip {expr {$v / double($dbu)}}]]"
 }
 
-# a soft blockage under a strip is cut back to the parts beside it
+# soft blockages under a strip
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     continue

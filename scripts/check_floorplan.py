@@ -35,6 +35,11 @@ def read_settings(path):
     settings = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
+        # a speed grade's configuration includes release 1.0's from its own folder
+        include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip().replace("$$", "$")
@@ -202,10 +207,32 @@ def main():
             check.expect(mid_x > centre_x and mid_y < centre_y, "channel 1: bank block toward the southeast")
             check.expect(ucode[1] >= block[3], "channel 1: microcode north of its block")
         check.expect(gap >= channel - 0.5, f"channel {ch}: datapath channel of {gap:.1f} um between the bank rows")
-        softs = [[v / dbu for v in b] for soft, b in design["blockages"] if soft]
-        covered = any(s[0] <= block[0] + 1 and s[2] >= block[2] - 1 and s[1] <= mid_y <= s[3] for s in softs) if ch == 0 \
-            else any(s[1] <= block[1] + 1 and s[3] >= block[3] - 1 and s[0] <= mid_x <= s[2] for s in softs)
-        check.expect(covered, f"channel {ch}: soft blockage over the datapath channel")
+        if "CAPTURE_DEPTH" not in settings:
+            softs = [[v / dbu for v in b] for soft, b in design["blockages"] if soft]
+            covered = any(s[0] <= block[0] + 1 and s[2] >= block[2] - 1 and s[1] <= mid_y <= s[3] for s in softs) if ch == 0 \
+                else any(s[1] <= block[1] + 1 and s[3] >= block[3] - 1 and s[0] <= mid_x <= s[2] for s in softs)
+            check.expect(covered, f"channel {ch}: soft blockage over the datapath channel")
+            continue
+
+        # capture strips: each SRAM's 32 read registers within the strip along its pin edge
+        depth = float(settings["CAPTURE_DEPTH"])
+        for name in [f"u_core.u_ch{ch}.u_buf.u_bank{b}.u_mem" for b in range(4)] + [f"u_core.u_ch{ch}.u_seq.u_ucode.u_mem"]:
+            x0, y0, x1, y1, _ = macros[name]
+            if orient == "N":
+                strip = (x0, y0 - halo - depth, x1, y0 - halo)
+            else:
+                strip = (x0 - halo - depth, y0, x0 - halo, y1)
+            base = name[:-len(".u_mem")]
+            registers = [n for n in components if re.fullmatch(re.escape(base) + r"\.dout_q\[\d+\]\$_DFF_P_", n)]
+            outside = []
+            for register in registers:
+                cell = box(design, sizes, register)
+                if not (cell[0] >= strip[0] - 0.01 and cell[2] <= strip[2] + 0.01
+                        and cell[1] >= strip[1] - 0.01 and cell[3] <= strip[3] + 0.01):
+                    far = max(strip[0] - cell[0], cell[2] - strip[2], strip[1] - cell[1], cell[3] - strip[3])
+                    outside.append(f"{register.rsplit('.', 1)[1]} {far:.1f} um out")
+            check.expect(len(registers) == 32 and not outside,
+                         f"{base}: {len(registers)} capture registers in the {depth:.0f} um strip at its pins {outside[:3]}")
     square = (core[2] - NORTHEAST_SQUARE, core[3] - NORTHEAST_SQUARE, core[2], core[3])
     intruders = [n for n, b in macros.items() if overlaps((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), square)]
     check.expect(not intruders, f"northeast {NORTHEAST_SQUARE:.0f} um square free of macros and halos {intruders}")
