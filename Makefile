@@ -452,15 +452,31 @@ check-period:
 	  grep -h -e 'short turnaround no longer' -e 'capture probe equals' $(PERIOD_CASES)/probe_words/bench/interleave.log \
 	  | sed 's/^/  /'; echo "PASS case probe_words: seen to fail"
 
-# the sign-off command on both sealed GDS, release 1.0 and revision 2, then the project's own
-# checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing
-# rule's words and the testbench at 8.0 ns, the spare check's hole case and revision 2's spare
-# case, the BSDL of both revisions, and revision 2's hand-off views with the rewired registers'
-# timing and the DQ capture paths; everything runs whatever a verdict, and any failure fails the
-# target
+# The sign-off of all three configurations: signoff-releases for release 1.0 and revision 2,
+# signoff-g125 for the 125 MHz grade, each running whatever a verdict, and any failure fails the
+# target. With G125_CPUS set, the grade runs beside the releases on those CPUs, with its output in
+# build/signoff_g125.log.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-signoff: gds rev2-gds rev2-src rev2-synth
+G125_CPUS ?=
+.PHONY: signoff-releases signoff-g125
+signoff:
+	@if [ -n "$(G125_CPUS)" ]; then \
+	  mkdir -p build; \
+	  $(MAKE) --no-print-directory signoff-g125 CPUS=$(G125_CPUS) CHECK_CPUS=$(G125_CPUS) > build/signoff_g125.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory signoff-releases; verdict=$$?; \
+	  wait $$grade || verdict=1; cat build/signoff_g125.log; \
+	else \
+	  $(MAKE) --no-print-directory signoff-releases; verdict=$$?; \
+	  $(MAKE) --no-print-directory signoff-g125 || verdict=1; \
+	fi; exit $$verdict
+
+# the sign-off command on release 1.0 and revision 2, then the project's own checks on both final
+# databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the
+# testbench at 8.0 ns, the spare check's hole case and revision 2's spare case, the BSDL of both
+# revisions, and revision 2's hand-off views with the rewired registers' timing and the DQ capture
+# paths
+signoff-releases: gds rev2-gds rev2-src rev2-synth
 	taskset -c $(CPUS) signoff run signoff/nandseq.toml $(SIGNOFF_ARGS); verdict=$$?; \
 	taskset -c $(CPUS) signoff run signoff/nandseq_rev2.toml $(SIGNOFF_ARGS) || verdict=1; \
 	$(MAKE) -k --no-print-directory checks check CHECK_RESULTS=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb || verdict=1; \
@@ -512,7 +528,7 @@ G125_CHECK_VARS = CHECK_RESULTS=$(G125_RESULTS) CHECK_DB=$(G125_RESULTS)/6_final
   CHECK_STITCH_LOG=$(abspath $(G125))/flow/logs/ihp-sg13g2/nandseq/base/3_3_place_gp.log
 .PHONY: g125-checks g125-bench4 g125-defects g125-bsdl
 g125-checks: g125-src
-	$(MAKE) -k --no-print-directory checks $(G125_CHECK_VARS)
+	$(MAKE) -k --no-print-directory checks $(G125_CHECK_VARS) CHECK_CPUS=$(CPUS)
 
 # the grade's twelve runs in four states at 8.0 ns, and its MBIST defect runs on the synthesized and
 # final netlists
@@ -526,9 +542,50 @@ g125-defects: g125-src
 	  SIM4_SRC=$(G125_SRC) BENCH_PERIOD=8.0 SIM4_BUILD=build/defects/g125 \
 	  SIM4_NETLISTS="synth:$(abspath $(G125))/synth/nandseq.v final:$(G125_RESULTS)/6_final.v"
 
+# the sign-off command on the grade, at the MBIST load and again for power and IR at the
+# workload's, then the project's own checks on its database and netlists, its placement, its
+# four-state and MBIST defect runs, its BSDL, the status-poll loop bound, its hand-off views and
+# their check, and the DQ capture paths at 8.0 ns
+G125_WORKLOAD = -D load="test=workload +pad_power" -D power_mode=func -D power_from=window_start_ns \
+  -D power_to=window_end_ns
+signoff-g125: g125-gds
+	taskset -c $(CPUS) signoff run signoff/nandseq_125.toml $(SIGNOFF_ARGS); verdict=$$?; \
+	taskset -c $(CPUS) signoff run signoff/nandseq_125.toml --only power,ir $(G125_WORKLOAD) \
+	  --out build/signoff/nandseq_125_workload || verdict=1; \
+	$(MAKE) -k --no-print-directory g125-checks || verdict=1; \
+	$(MAKE) --no-print-directory g125-check || verdict=1; \
+	$(MAKE) --no-print-directory g125-bench4 g125-defects g125-bsdl || verdict=1; \
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk poll-bound poll-bound-case || verdict=1; \
+	$(MAKE) --no-print-directory g125-handoff g125-check-handoff || verdict=1; \
+	$(MAKE) --no-print-directory g125-banks || verdict=1; \
+	exit $$verdict
+
+# each SRAM's read side, input side and clock against its capture registers, at the slow and fast
+# corners on the grade's hand-off views; with the clock cut to 7.3 ns the reads must fail
+G125_BANKS = $(abspath $(G125))/banks
+G125_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config_125.mk WORK_HOME=$(abspath $(G125))/flow NUM_CORES=$(THREADS) \
+  FLOW_VARIANT=eco HANDOFF_DIR=$(abspath $(G125))/handoff_eco LOG_DIR=$(G125_BANKS)
+bank_timing = $(G125_FLOW) run CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/scripts/bank_timing.tcl RUN_LOG_NAME_STEM=$(2) \
+  > $(G125_BANKS)/$(2).log 2>&1
+.PHONY: g125-banks
+g125-banks:
+	mkdir -p $(G125_BANKS)
+	@verdict=0; for corner in slow fast; do \
+	  $(call bank_timing,$$corner,run_$$corner) || verdict=1; \
+	  grep -e '^bank' -e '^PASS' -e '^FAIL' $(G125_BANKS)/run_$$corner.log || { tail -5 $(G125_BANKS)/run_$$corner.log; verdict=1; }; \
+	done; exit $$verdict
+	@BANK_SDC=$(CURDIR)/tests/cases/bank_timing_short.sdc $(call bank_timing,slow,case_short) \
+	  && { grep '^bank' $(G125_BANKS)/case_short.log; echo "FAIL case bank_short: the check passed"; exit 1; }; \
+	  grep -q 'FAIL bank timing: .*bank.\.u_mem misses at slow' $(G125_BANKS)/case_short.log \
+	  || { tail -5 $(G125_BANKS)/case_short.log; echo "FAIL case bank_short: the check failed for another reason"; exit 1; }; \
+	  grep '^bank' $(G125_BANKS)/case_short.log | grep -o 'sram=[^ ]* read_setup=[^ ]*' | head -3 | sed 's/^/  /'; \
+	  echo "PASS case bank_short: seen to fail"
+
 # revision 2's BSDL description against the grade's RTL, which keeps revision 2's IDCODE
 g125-bsdl: g125-src
-	$(MAKE) --no-print-directory check-bsdl-rev2 BSDL_REV2_RTL=$(G125_SRC)/rtl BSDL_REV2_SOURCE=$(G125_SRC)/design.json
+	$(MAKE) --no-print-directory check-bsdl-rev2 BSDL_REV2_RTL=$(G125_SRC)/rtl BSDL_REV2_SOURCE=$(G125_SRC)/design.json \
+	  BSDL_NAMED_RTL=build/rev2/src/rtl
 
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them, and
 # a speed grade's too (FLOORPLAN_BAD: settings:the expected FAIL line as a pattern without spaces)

@@ -386,13 +386,15 @@ def main():
     parser.add_argument("--integration", default="doc/integration.rst")
     parser.add_argument("--revision", type=int, required=True, help="the IDCODE version of the chip")
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--named-rtl", help="the RTL folder that the description names, when another part's "
+                        "RTL with the same boundary register and TAP is checked against it (default: --rtl)")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--output", help="write the BSDL here")
     parser.add_argument("--check", help="compare the BSDL with this file")
     arguments = parser.parse_args()
 
     sources = {"table": arguments.table, "interface": arguments.interface, "spec": arguments.spec,
-               "integration": arguments.integration, "rtl": arguments.rtl}
+               "integration": arguments.integration, "rtl": arguments.named_rtl or arguments.rtl}
     try:
         cells = read_table(arguments.table)
         check_doc_cells(cells, arguments.interface)

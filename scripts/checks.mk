@@ -99,6 +99,8 @@ BSDL_REV2_FILE ?= doc/nandseq_rev2.bsd
 BSDL_REV2_RTL ?= build/rev2/src/rtl
 BSDL_REV2_SOURCE ?= build/rev2/src/design.json
 BSDL_TABLE ?= tb/nsq_boundary.txt
+# the RTL folder that a description names, when a speed grade's RTL is checked against it
+BSDL_NAMED_RTL ?=
 BSDL_DOCS = scripts/bsdl.py tb/nsq_boundary.txt doc/interface.rst doc/spec.rst doc/integration.rst design.json
 BSDL_SOURCES = $(BSDL_DOCS) rtl/nandseq.sv rtl/nsq_bsr.sv rtl/nsq_tap.sv
 BSDL_PARSER ?= jtag
@@ -124,7 +126,8 @@ bsdl-parser: | $(CHECK_BUILD)
 
 # revision, description, RTL folder
 define bsdl_check
-	@python3 scripts/bsdl.py --revision $(1) --rtl $(3) --table $(BSDL_TABLE) --check $(2)
+	@python3 scripts/bsdl.py --revision $(1) --rtl $(3) $(if $(BSDL_NAMED_RTL),--named-rtl $(BSDL_NAMED_RTL)) \
+	  --table $(BSDL_TABLE) --check $(2)
 	@echo "bsdl test $(2)" | $(BSDL_PARSER) -q > $(CHECK_BUILD)/bsdl_parse_rev$(1).log 2>&1; \
 	  if grep -q -e '-E-' -e '^error' $(CHECK_BUILD)/bsdl_parse_rev$(1).log \
 	    || ! grep -q 'passed BSDL stage correctly' $(CHECK_BUILD)/bsdl_parse_rev$(1).log; then \
