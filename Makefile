@@ -227,23 +227,71 @@ rev2-endpoints:
 	  grep '^endpoint' $(ENDPOINTS_LOG)/$$corner.log; \
 	done
 
-# the DQ input paths from each pad to its capture register, and the clock at both ends of the
-# RE# to DQ round trip, at each corner on the hand-off's constraints and parasitics; the fast
-# corner's least path gives the hold side of the mode 3 capture, which fails when negative
-# (DQ_PERIOD=8.0 takes another clock period)
-DQ_CAPTURE_LOG = $(NSQ_BUILD)/dq_capture
+# The mode 3 DQ capture on a database's hand-off views, at each corner: the RE# register and its
+# output pad into the board load, the DQ pad arcs and paths to the capture registers, and the
+# clock at both ends, give the hold and setup margins of capture edge 4. DQ_VIEWS and DQ_NAME name
+# the views (revision 2's unless given), DQ_PERIOD the clock period (the views' constraints'
+# unless given). The flash drives DQ as the kit's 16 mA output pad would (DQ_DRIVER=constraints
+# takes the constraints' board driver instead). A negative margin, or a corner that did not run
+# through, fails.
+DQ_VIEWS ?= $(NSQ_BUILD)/handoff_rev2
+DQ_NAME ?= rev2
+DQ_PERIOD ?=
+DQ_DRIVER ?=
+DQ_CAPTURE_ROOT ?= $(NSQ_BUILD)/dq_capture
+DQ_CAPTURE_LOG = $(DQ_CAPTURE_ROOT)/$(DQ_NAME)_$(or $(DQ_PERIOD),constraints)$(if $(DQ_DRIVER),_$(DQ_DRIVER))
+DQ_CAPTURE_CORNERS = $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
 dq-capture:
+	rm -rf $(DQ_CAPTURE_LOG)
 	mkdir -p $(DQ_CAPTURE_LOG)
-	verdict=0; \
-	for entry in $(HANDOFF_CORNERS); do \
-	  corner=$${entry%%:*}; \
-	  $(FLOW) FLOW_VARIANT=rev2 HANDOFF_DIR=$(NSQ_BUILD)/handoff_rev2 LOG_DIR=$(DQ_CAPTURE_LOG) run CORNERS=$$corner \
-	    RUN_SCRIPT=$(CURDIR)/scripts/dq_capture.tcl RUN_LOG_NAME_STEM=run_$$corner \
+	@verdict=0; \
+	for corner in $(DQ_CAPTURE_CORNERS); do \
+	  DQ_VIEWS=$(abspath $(DQ_VIEWS)) DQ_NAME=$(DQ_NAME) DQ_PERIOD=$(DQ_PERIOD) DQ_DRIVER=$(DQ_DRIVER) \
+	    $(FLOW) WORK_HOME=$(DQ_CAPTURE_LOG)/flow FLOW_VARIANT=dq_capture LOG_DIR=$(DQ_CAPTURE_LOG) run \
+	    CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/dq_capture.tcl RUN_LOG_NAME_STEM=run_$$corner \
 	    > $(DQ_CAPTURE_LOG)/$$corner.log 2>&1 || verdict=1; \
-	  grep -e '^re_register' -e '^dq' -e '^FAIL' -e Error $(DQ_CAPTURE_LOG)/$$corner.log \
+	  grep -e '^re ' -e '^dq_capture ' -e '^FAIL' -e Error $(DQ_CAPTURE_LOG)/$$corner.log \
 	    || { tail -5 $(DQ_CAPTURE_LOG)/$$corner.log; verdict=1; }; \
 	done; \
+	figures=$$(for corner in $(DQ_CAPTURE_CORNERS); do grep -h '^dq_capture ' $(DQ_CAPTURE_LOG)/$$corner.log; done \
+	  | awk '{ for (i = 2; i <= NF; i++) { split($$i, field, "="); value[field[1]] = field[2] } \
+	      if (!n || value["hold"] < hold) { hold = value["hold"]; hold_corner = value["corner"] } \
+	      if (!n || value["setup"] < setup) { setup = value["setup"]; setup_corner = value["corner"] } \
+	      period = value["period"]; n++ } \
+	    END { printf "name=%s period=%s hold=%s hold_corner=%s setup=%s setup_corner=%s corners=%d", \
+	      "$(DQ_NAME)", period, hold, hold_corner, setup, setup_corner, n }'); \
+	case "$$figures" in *corners=$(words $(DQ_CAPTURE_CORNERS))) ;; *) verdict=1 ;; esac; \
+	if [ $$verdict -eq 0 ]; then echo "PASS dq_capture $$figures"; else echo "FAIL dq_capture $$figures"; fi; \
 	exit $$verdict
+
+# The check must fail on the hold side for the grade's views at 8.0 ns once a copy of their
+# constraints makes the capture registers' clock late (tests/cases/dq_capture_late_clock.sdc).
+# The views as given run first, and their hold side must pass, so that the case's hold failure
+# comes from the change alone.
+DQ_CASE_VIEWS ?= $(G125)/handoff_eco
+DQ_CASE_ROOT ?= $(abspath $(G125))/dq_capture
+DQ_CASE = $(DQ_CASE_ROOT)/late_clock_views
+DQ_CASE_RUN = $(MAKE) --no-print-directory dq-capture DQ_PERIOD=8.0 DQ_CAPTURE_ROOT=$(DQ_CASE_ROOT)
+DQ_HOLD_FAIL = ^FAIL dq_capture: mode 3 capture hold margin .* fast corner
+dq-capture-case:
+	rm -rf $(DQ_CASE)
+	mkdir -p $(DQ_CASE)
+	for file in nandseq.v bondpad_70x70.lib constraints $(foreach corner,$(DQ_CAPTURE_CORNERS),nandseq_$(corner).spef); do \
+	  ln -s $(abspath $(DQ_CASE_VIEWS))/$$file $(DQ_CASE)/$$file || exit 1; \
+	done
+	cat $(DQ_CASE_VIEWS)/nandseq_func.sdc tests/cases/dq_capture_late_clock.sdc > $(DQ_CASE)/nandseq_func.sdc
+	@$(DQ_CASE_RUN) DQ_VIEWS=$(DQ_CASE_VIEWS) DQ_NAME=case_as_given > $(DQ_CASE_ROOT)/case_as_given.log 2>&1; \
+	grep -q '^[A-Z]* dq_capture name=.* corners=$(words $(DQ_CAPTURE_CORNERS))$$' $(DQ_CASE_ROOT)/case_as_given.log \
+	  && ! grep -q '$(DQ_HOLD_FAIL)' $(DQ_CASE_ROOT)/case_as_given.log \
+	  || { cat $(DQ_CASE_ROOT)/case_as_given.log; echo "FAIL case late_clock: the views as given do not pass the hold side"; exit 1; }
+	@$(DQ_CASE_RUN) DQ_VIEWS=$(DQ_CASE) DQ_NAME=case_late_clock > $(DQ_CASE_ROOT)/case_late_clock.log 2>&1 \
+	  && { cat $(DQ_CASE_ROOT)/case_late_clock.log; echo "FAIL case late_clock: the check passed"; exit 1; }; \
+	grep -q '$(DQ_HOLD_FAIL)' $(DQ_CASE_ROOT)/case_late_clock.log \
+	  && grep -q '^FAIL dq_capture name=.* corners=$(words $(DQ_CAPTURE_CORNERS))$$' $(DQ_CASE_ROOT)/case_late_clock.log \
+	  && ! grep '^FAIL dq_capture: ' $(DQ_CASE_ROOT)/case_late_clock.log | grep -v -q ': mode 3 capture' \
+	  || { cat $(DQ_CASE_ROOT)/case_late_clock.log; echo "FAIL case late_clock: the check failed for another reason"; exit 1; }; \
+	grep -h -e '^[A-Z]* dq_capture name=' $(DQ_CASE_ROOT)/case_as_given.log | sed 's/^/  as given: /'; \
+	grep -e '^FAIL dq_capture' $(DQ_CASE_ROOT)/case_late_clock.log | sed 's/^/  /'; echo "PASS case late_clock: seen to fail"
 
 # the hand-off LEF and GDS against the final layout, and the pad ring against the specification's
 # pad table; a copy of the table with two pads swapped and a LEF with a pin moved must fail it
@@ -275,7 +323,7 @@ density: $(NSQ_BUILD)/nandseq.gds
 # revision 2: a patched copy of the RTL and testbench, its synthesis, and a metal-only ECO on
 # release 1.0's final database (flow/eco_rev2.tcl), with its own final stages, fill and GDS
 
-.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture rev2-endpoints dq-capture case-rev2-spares
+.PHONY: rev2-src rev2-synth rev2-eco rev2-gds rev2-picture rev2-endpoints dq-capture dq-capture-case case-rev2-spares
 rev2-src: $(REV2_SRC)/design.json
 $(STAMPS)/rev2_src: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(REV2_PATCHES) scripts/rev2_source.py
@@ -474,8 +522,8 @@ signoff:
 # the sign-off command on release 1.0 and revision 2, then the project's own checks on both final
 # databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the
 # testbench at 8.0 ns, the spare check's hole case and revision 2's spare case, the BSDL of both
-# revisions, and revision 2's hand-off views with the rewired registers' timing and the DQ capture
-# paths
+# revisions, revision 2's hand-off views with the rewired registers' timing, and the DQ capture on
+# revision 2's and release 1.0's views
 signoff-releases: gds rev2-gds rev2-src rev2-synth
 	taskset -c $(CPUS) signoff run signoff/nandseq.toml $(SIGNOFF_ARGS); verdict=$$?; \
 	taskset -c $(CPUS) signoff run signoff/nandseq_rev2.toml $(SIGNOFF_ARGS) || verdict=1; \
@@ -490,6 +538,8 @@ signoff-releases: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff rev2-endpoints || verdict=1; \
 	$(MAKE) --no-print-directory dq-capture || verdict=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco || verdict=1; \
+	$(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(NSQ_BUILD)/handoff_eco DQ_NAME=rel10 || verdict=1; \
 	exit $$verdict
 
 # The 125 MHz speed grade: revision 2's sources with grade125/g125_rtl.patch on top and the clock
@@ -545,7 +595,7 @@ g125-defects: g125-src
 # the sign-off command on the grade, at the MBIST load and again for power and IR at the
 # workload's, then the project's own checks on its database and netlists, its placement, its
 # four-state and MBIST defect runs, its BSDL, the status-poll loop bound, its hand-off views and
-# their check, and the DQ capture paths at 8.0 ns
+# their check, each SRAM's timing, and the DQ capture at 8.0 ns and at 8.695 ns with its case
 G125_WORKLOAD = -D load="test=workload +pad_power" -D power_mode=func -D power_from=window_start_ns \
   -D power_to=window_end_ns
 signoff-g125: g125-gds
@@ -558,6 +608,10 @@ signoff-g125: g125-gds
 	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk poll-bound poll-bound-case || verdict=1; \
 	$(MAKE) --no-print-directory g125-handoff g125-check-handoff || verdict=1; \
 	$(MAKE) --no-print-directory g125-banks || verdict=1; \
+	for period in 8.0 8.695; do \
+	  $(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(G125)/handoff_eco DQ_NAME=g125 DQ_PERIOD=$$period || verdict=1; \
+	done; \
+	$(MAKE) --no-print-directory dq-capture-case || verdict=1; \
 	exit $$verdict
 
 # each SRAM's read side, input side and clock against its capture registers, at the slow and fast

@@ -426,38 +426,80 @@ DQ capture point
 
 RE# falls at edge k. The data is valid at the flash tREA after RE# reaches it and is held until
 tRHOH after RE# rises at the flash. The round trip from the RE# output register to the DQ input
-register adds, at the slow corner, 0.4 ns clock-to-output, 4.0 ns for the output pad at 10 pF,
-1.0 ns of board flight both ways and 2.6 ns for the input pad, 8.0 ns in all. At the fast corner
-the same path is at least 0.1 + 1.8 + 0 + 0.8 = 2.7 ns. Between the input pad and the capture
-register each DQ bit passes an isolation gate and the scan flop's multiplexer, and some bits also
-a buffer pair. These add d, at least 0.165 ns at the fast corner (ch0_dq[3]) and at most 0.669 ns at
-the slow corner, in the final layout (``make dq-capture``). The DQ inputs have no delay cells. The
-capture edge c cycles after the RE# fall must satisfy
+register passes the register's clock-to-output, an inverter and the boundary multiplexer in front
+of the RE# pad, the output pad into the 10 pF board load, the board both ways, the input pad, and
+an isolation gate and the scan flop's multiplexer in front of the capture register, with a buffer
+pair on some bits. The DQ inputs have no delay cells.
 
-* setup: c x T >= tREA + 8.0 + 1.1 (setup, uncertainty and skew),
-* hold: c x T <= low x T + tRHOH + 2.7 - 0.7 + d (skew and hold), with low the RE# low phase.
+``make dq-capture`` times each part on the hand-off views of a database (netlist, functional
+constraints with their 5% derates, and the parasitics of each corner), with the clock at the RE#
+register and at each capture register, and gives back the part of the clock tree that both
+registers share. The board is taken as 0 ns for hold and 1.0 ns each way for setup. The capture
+edge c cycles after the RE# fall must satisfy
 
-The rule takes the first edge that meets setup. The setup margins below leave out d, which each
-of them covers. The hold side then has this margin:
+* setup: c x T >= tREA + 2.0 + R + P + d + s + u, with the RE# fall,
+* hold: c x T <= low x T + tRHOH + R + P + d - s - u, with the RE# rise,
 
-============================= ============ ============ ============ ============
-Case                          Setup        Hold, d = 0  Hold, d      Edge c
-============================= ============ ============ ============ ============
-mode 3, T = 8.695 ns, low 2   +5.7 ns      -0.39 ns     -0.225 ns    4 (34.78 ns)
-mode 3, T = 8.0 ns, low 2     +2.9 ns      +1.00 ns     +1.165 ns    4 (32.0 ns)
-mode 0, T = 8.695 ns, low 6   +3.1 ns      +2.00 ns     +2.165 ns    6 (52.17 ns)
-mode 0, T = 8.0 ns, low 7     +6.9 ns      +2.00 ns     +2.165 ns    7 (56.0 ns)
-============================= ============ ============ ============ ============
+where R is the RE# path from the register's clock pin to the pad, P the input pad's arc, d the path
+from the pad to the capture register, s the capture register's clock less the RE# register's (the
+reverse for setup), u the register's setup or hold time with the clock uncertainty, and low the RE#
+low phase. Every DQ bit is timed on both edges of its pad, at each corner, and the worst bit and
+edge bind. At the fast corner the hold side binds and at the slow corner the setup side.
 
-In mode 3 at 8.695 ns c = 4 is the end of the RE# high phase. Its hold side ends 0.225 ns before
-that edge by this budget, so the mode 3 capture relies on the flash holding its data longer than
-the minimum tRHOH or on a skew below the 0.7 ns allowed. Note also that the fast corner's rising
-arc of the input pad is 0.05 to 0.15 ns, against the 0.8 ns that the budget takes. A longer RE# low
-phase is no remedy, since a mode 3 transfer takes four cycles. Delay cells of about 0.5 ns at the
-fast corner on the DQ inputs would close the hold side, with the setup side's 5.7 ns to spare for
-their delay at the slow corner. Capturing at the end of
-RE# low (c = 2, 17.4 ns) would take every byte before the flash drives it. In mode 0, c is the end
-of the RE# low phase, which holds because tRHOH is 0 and the RE# rise leaves from that same edge.
+=================================== ============== ============== ============== ==============
+Term (ns)                           Revision 2,    Revision 2,    125 MHz grade, 125 MHz grade,
+                                    hold, fast     setup, slow    hold, fast     setup, slow
+=================================== ============== ============== ============== ==============
+R, clock pin to RE# pad output      2.469 (rise)   6.175 (fall)   2.327 (rise)   6.051 (fall)
+of it the output pad                1.845          4.327          1.811          4.295
+P, input pad                        0.073 (rise)   2.809 (fall)   0.071 (rise)   2.777 (fall)
+d, pad to capture register          0.165          0.477          0.174          0.442
+s, clock skew                       0.041          0.069          0.038          0.080
+u, register and uncertainty         -0.050         0.600          -0.050         0.583
+bit                                 ch0_dq[3]      ch0_dq[1]      ch1_dq[3]      ch0_dq[0]
+=================================== ============== ============== ============== ==============
+
+The input pad's rising arc is 0.05 to 0.09 ns at the fast corner and binds the hold side. Its
+falling arc binds the setup side and grows with the edge at the pad. The functional constraints
+drive every input from sg13g2_buf_8, whose edge into the 10 pF board load is 8.7 ns falling at
+the slow corner, past the end of the pad's Liberty tables at 3.5 ns, where the timer extrapolates
+a falling arc of 5.53 to 5.68 ns. tREA is specified at the flash pin with the flash's own driver
+into that load, so the check drives DQ from the kit's 16 mA output pad (sg13g2_IOPadOut16mA), a
+board-strength driver, which gives a 3.7 ns edge and the arcs above. ``DQ_DRIVER=constraints``
+keeps the constraints' driver. Release 1.0 and revision 2 agree to 1 ps in every term, since the
+metal-only change of revision 2 leaves these paths alone.
+
+The margins of the mode 3 capture, RE# low 2 and c = 4, are these. Each row is the run
+``make dq-capture DQ_VIEWS=V DQ_NAME=N DQ_PERIOD=T`` with the views V of release 1.0
+(``build/nandseq/handoff_eco``, N = rel10), of revision 2 (``build/nandseq/handoff_rev2``,
+N = rev2, the target's default) and of the 125 MHz grade (``build/nandseq_125/handoff_eco``,
+N = g125).
+
+=============================== ========== ============= ============= ============= ============
+Views                           T          Hold, fast    Setup, slow   Verdict       Edge c
+=============================== ========== ============= ============= ============= ============
+release 1.0                     8.695 ns   +0.327 ns     +2.651 ns     passes        4 (34.78 ns)
+revision 2                      8.695 ns   +0.327 ns     +2.651 ns     passes        4 (34.78 ns)
+release 1.0, revision 2         8.0 ns     +1.717 ns     -0.129 ns     fails         4 (32.0 ns)
+125 MHz grade                   8.0 ns     +1.584 ns     +0.067 ns     passes        4 (32.0 ns)
+125 MHz grade                   8.695 ns   +0.194 ns     +2.847 ns     passes        4 (34.78 ns)
+=============================== ========== ============= ============= ============= ============
+
+The typical corner meets both sides in every case. With the constraints' driver the setup side
+misses at the slow corner: -0.218 ns for release 1.0 and revision 2 at 8.695 ns and -2.802 ns for
+the grade at 8.0 ns. The grade's own layout meets 8.0 ns where release 1.0's misses by 0.129 ns,
+because its RE# path and capture paths are 0.16 ns shorter at the slow corner, but its setup
+margin of 0.067 ns at 8.0 ns rests on the flash driving DQ at least as hard as a 16 mA pad. The
+hold side is met in every case, so the DQ inputs need no delay for hold, and delay cells would
+only take from that setup margin. A longer RE# low phase is no remedy, since a mode 3 transfer
+takes four cycles.
+
+In mode 0, c is the end of the RE# low phase and tRHOH is 0, so the hold side keeps
+R + P + d - s - u, +2.72 ns on release 1.0's and revision 2's views and +2.58 ns on the grade's,
+at the fast corner. With tREA at 40 ns the setup side is c x T - 52.13 ns on release 1.0's and
+revision 2's slow terms, which gives +0.04 ns at 8.695 ns (c = 6) and +3.87 ns at 8.0 ns (c = 7),
+and c x T - 51.93 ns on the grade's, +4.07 ns at 8.0 ns. The check judges mode 3 alone, and these
+mode 0 figures are worked from the terms of the same runs.
 
 
 Status-poll loop
@@ -907,8 +949,8 @@ flash outputs (two cycles)      17.39 - 0.261 - 3.9 = 13.2 ns for 3.5 ns inserti
 flash inputs (two cycles)       17.39 - 0.261 - 4.3 = 12.8 ns for the input pad and wire
 flash input hold                input delay 0 against the fast-corner insertion, met by the
                                 input pad and the path to the register, with no delay cells
-DQ capture in mode 3            system budget above: 5.7 ns setup margin, and a hold side 0.225 ns
-                                short at 8.695 ns
+DQ capture in mode 3            measured on the views (DQ capture point): +2.651 ns setup at the
+                                slow corner and +0.327 ns hold at the fast corner at 8.695 ns
 host receive                    10 - 0.3 - 4.5 = 5.2 ns plus the local ``host_rx_clk`` insertion.
                                 The hold check, input delay 0 against that insertion, is met by
                                 repair

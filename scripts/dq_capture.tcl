@@ -1,35 +1,52 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
+set views $::env(DQ_VIEWS)
+set name [expr {[info exists ::env(DQ_NAME)] ? $::env(DQ_NAME) : [file tail $views]}]
 
-# constraints and parasitics, the hand-off's unless given; one corner in the session
-if {[info exists ::env(DQ_SDC)]} {
-  set sdc $::env(DQ_SDC)
-  set spef $::env(DQ_SPEF)
-} else {
-  set sdc $::env(HANDOFF_DIR)/nandseq_func.sdc
-  set spef $::env(HANDOFF_DIR)/nandseq_$corner.spef
+set failures 0
+proc fail {message} {
+  puts "FAIL dq_capture: $message"
+  incr ::failures
 }
-foreach file [list $sdc $spef] {
+
+# netlist, functional constraints and parasitics of the views, one corner in the session
+set netlist $views/nandseq.v
+set bondpad $views/bondpad_70x70.lib
+set sdc $views/nandseq_func.sdc
+set spef $views/nandseq_$corner.spef
+foreach file [list $netlist $bondpad $sdc $spef] {
   if {![file readable $file]} {
     puts "FAIL dq_capture: cannot read $file"
     exit 1
   }
 }
+read_liberty -corner $corner $bondpad
+read_verilog $netlist
+link_design nandseq
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-set pad_pin [expr {[info exists ::env(DQ_PAD_PIN)] ? $::env(DQ_PAD_PIN) : "p2c"}]
-set data_pin [expr {[info exists ::env(DQ_DATA_PIN)] ? $::env(DQ_DATA_PIN) : "D"}]
-set failures 0
-
-proc fail {message} {
-  puts "FAIL dq_capture: $message"
-  incr ::failures
+# The constraints drive every input from sg13g2_buf_8, which gives the DQ pads 8.7 to 10.8 ns
+# edges into the 10 pF board load, past the 3.5 ns at which the pad's tables end. tREA already
+# holds the flash's own output driver into that load, so the flash is taken here as the kit's
+# 16 mA output pad driving it; DQ_DRIVER=constraints keeps the constraints' driver.
+set driver [expr {[info exists ::env(DQ_DRIVER)] && $::env(DQ_DRIVER) ne "" ? $::env(DQ_DRIVER) : "sg13g2_IOPadOut16mA"}]
+if {$driver ne "constraints"} {
+  set_driving_cell -lib_cell $driver -pin pad [get_ports {ch0_dq[*] ch1_dq[*]}]
 }
+
+# mode 3 read: RE# falls at edge 0 and rises at edge 2, DQ is captured at edge 4
+set capture_edge 4
+set low_cycles 2
+set tREA 20.0
+set tRHOH 15.0
+set flight_hold 0.0
+set flight_setup 1.0
+set constraint_period [get_property [get_clocks clk] period]
+set period [expr {[info exists ::env(DQ_PERIOD)] && $::env(DQ_PERIOD) ne "" ? $::env(DQ_PERIOD) : $constraint_period}]
 
 proc one_cell {pattern} {
   set cells [get_cells -quiet $pattern]
@@ -50,143 +67,222 @@ proc clock_pin {cell} {
   return ""
 }
 
-proc latency {pin} {
-  return [format "%.3f:%.3f" [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-}
-
-# the path from the pad output to the register input, split into cells and wires; the pad arc
-# in front of it is kept apart
-proc segment {from to delay edge} {
-  set path [find_timing_paths -through $from -${edge}_to $to -path_delay $delay]
-  if {$path eq ""} {
-    return ""
-  }
-  set inside 0
-  set cells {}
-  set cell_delay 0.0
-  set delay_cell_delay 0.0
-  set pad_delay ""
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$pin eq $from} {
-      set pad_delay [expr {$arrival - $previous}]
-      set start $arrival
-      set inside 1
-    } elseif {$inside && [get_property $pin direction] eq "output"} {
-      set cell [get_cells -of_objects $pin]
-      set type [get_property $cell ref_name]
-      lappend cells "[get_full_name $cell]:$type"
-      set arc [expr {$arrival - $previous}]
-      set cell_delay [expr {$cell_delay + $arc}]
-      if {[string match sg13g2_dlygate* $type]} {
-        set delay_cell_delay [expr {$delay_cell_delay + $arc}]
+# driver pins of the clock tree from a register's clock pin back to the clock pad
+proc clock_drivers {pin} {
+  set drivers {}
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$net eq "" || $driver eq ""} {
+      return $drivers
+    }
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    lappend drivers [get_full_name $driver]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[get_property $input clocks] ne ""} {
+        lappend inputs $input
       }
     }
-    set previous $arrival
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin [lindex $inputs 0]
   }
-  if {!$inside} {
+  return ""
+}
+
+# Both registers share the clock tree up to the last common driver, where the early and late
+# arrivals differ only by the derate; that difference is given back as the timer does for a
+# path inside the chip. The smaller of the two edges' differences is taken.
+proc common_credit {launch capture} {
+  set first [lreverse [clock_drivers $launch]]
+  set second [lreverse [clock_drivers $capture]]
+  set common ""
+  foreach a $first b $second {
+    if {$a eq "" || $a ne $b} {
+      break
+    }
+    set common $a
+  }
+  if {$common eq ""} {
+    fail "no common clock driver of [get_full_name $launch] and [get_full_name $capture]"
     return ""
   }
-  set total [expr {$previous - $start}]
-  return [list $total $cell_delay $delay_cell_delay $pad_delay $cells]
+  set pin [get_pins $common]
+  set rise [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+  set fall [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_min_fall]}]
+  return [list [expr {min($rise, $fall)}] $common]
 }
 
-# RE# output registers
+proc arrival_at {path pin_name} {
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin_name} {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+
+proc clock_arrival {pin} {
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# RE# from its register through the output pad into the board load: the rising edge, early, for
+# hold and the falling edge, late, for setup
 foreach channel {0 1} {
   set cell [one_cell "u_core.u_ch$channel.u_io.re_n\$*"]
-  if {$cell ne ""} {
-    set re_clock($channel) [clock_pin $cell]
-    puts "re_register corner=$corner channel=$channel cell=[get_full_name $cell]"
+  set port [get_ports -quiet ch${channel}_re_n]
+  set pad u_pad_ch${channel}_re_n
+  if {$cell eq "" || $port eq ""} {
+    fail "ch${channel}_re_n: no register or port"
+    continue
   }
+  set clock [clock_pin $cell]
+  if {$clock eq ""} {
+    continue
+  }
+  set re_clock($channel) $clock
+  lassign [clock_arrival $clock] early late
+  set fields ""
+  foreach {edge delay start} [list rise min $early fall max $late] {
+    set path [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay]
+    set q [expr {$path eq "" ? "" : [arrival_at $path [get_full_name $cell]/Q]}]
+    set c2p [expr {$path eq "" ? "" : [arrival_at $path $pad/c2p]}]
+    set end [expr {$path eq "" ? "" : [arrival_at $path ch${channel}_re_n]}]
+    if {$q eq "" || $c2p eq "" || $end eq ""} {
+      fail "ch${channel}_re_n: no $delay $edge path from [get_full_name $clock] through $pad/c2p"
+      continue
+    }
+    set re_out($channel,$edge) [expr {$end - $start}]
+    append fields [format " %s=%.3f %s_cq=%.3f %s_logic=%.3f %s_pad=%.3f" $edge $re_out($channel,$edge) \
+      $edge [expr {$q - $start}] $edge [expr {$c2p - $q}] $edge [expr {$end - $c2p}]]
+  }
+  puts [format "re corner=%s channel=%d clock=%.3f:%.3f%s cell=%s" $corner $channel $early $late $fields \
+    [get_full_name $cell]]
 }
 
-# every DQ bit of both channels
-set least ""
-set least_cells ""
+# every DQ bit of both channels, each edge of the pad
+set worst_hold ""
+set worst_setup ""
 foreach channel {0 1} {
+  if {![info exists re_out($channel,rise)] || ![info exists re_out($channel,fall)]} {
+    continue
+  }
+  lassign [clock_arrival $re_clock($channel)] re_early re_late
   foreach bit {0 1 2 3 4 5 6 7} {
-    set name "ch${channel}_dq\[$bit\]"
-    set from [get_pins -quiet u_pad_ch${channel}_dq_$bit/$pad_pin]
+    set bit_name "ch${channel}_dq\[$bit\]"
+    set port [get_ports -quiet $bit_name]
+    set p2c [get_pins -quiet u_pad_ch${channel}_dq_$bit/p2c]
+    set pad_pin [get_pins -quiet u_pad_ch${channel}_dq_$bit/pad]
     set register [one_cell "u_core.u_ch$channel.u_io.dq_in_q\\\[$bit\\\]\$*"]
-    if {$from eq ""} {
-      fail "$name: no pin u_pad_ch${channel}_dq_$bit/$pad_pin"
+    if {$port eq "" || $p2c eq "" || $pad_pin eq ""} {
+      fail "$bit_name: no port or pad pins u_pad_ch${channel}_dq_$bit/pad, p2c"
       continue
     }
     if {$register eq ""} {
       continue
     }
-    set to [get_pins -quiet [get_full_name $register]/$data_pin]
-    if {$to eq ""} {
-      fail "$name: no pin [get_full_name $register]/$data_pin"
+    set data [get_pins -quiet [get_full_name $register]/D]
+    set clock [clock_pin $register]
+    if {$data eq "" || $clock eq ""} {
+      fail "$bit_name: no D or clock pin on [get_full_name $register]"
       continue
     }
+    lassign [clock_arrival $clock] capture_early capture_late
+    set credit [common_credit $re_clock($channel) $clock]
+    if {$credit eq ""} {
+      continue
+    }
+    lassign $credit credit common
 
-    set fields {}
-    foreach delay {min max} {
-      set chosen ""
-      foreach edge {rise fall} {
-        set result [segment $from $to $delay $edge]
-        if {$result eq ""} {
-          fail "$name: no $delay $edge path from [get_full_name $from] to [get_full_name $to]"
+    set fields ""
+    set hold ""
+    set setup ""
+    foreach edge {rise fall} {
+      foreach delay {min max} {
+        set path [find_timing_paths -${edge}_from $port -through $p2c -to $data -path_delay $delay]
+        set at_pad [expr {$path eq "" ? "" : [arrival_at $path [get_full_name $pad_pin]]}]
+        set at_p2c [expr {$path eq "" ? "" : [arrival_at $path [get_full_name $p2c]]}]
+        if {$at_pad eq "" || $at_p2c eq ""} {
+          fail "$bit_name: no $delay $edge path from the pad through [get_full_name $p2c] to [get_full_name $data]"
           continue
         }
-        set total [lindex $result 0]
-        if {$chosen eq "" || ($delay eq "min" && $total < [lindex $chosen 0]) \
-              || ($delay eq "max" && $total > [lindex $chosen 0])} {
-          set chosen [concat $result $edge]
+        set pad_arc [expr {$at_p2c - $at_pad}]
+        set inside [expr {[get_property $path arrival] - $at_p2c}]
+        # library check time, and the uncertainty that the constraints add to it
+        if {[catch {list [sta::PathEnd_margin $path] [sta::PathEnd_target_clk_arrival $path]} check]} {
+          fail "$bit_name: no $delay check time at [get_full_name $data]: $check"
+          continue
         }
+        set library [expr {[lindex $check 0] * 1e9}]
+        set target [expr {[lindex $check 1] * 1e9}]
+        set required [get_property $path required]
+        if {$delay eq "min"} {
+          set uncertainty [expr {$required - $target - $library}]
+          set skew [expr {$capture_late - $re_early - $credit}]
+          set re $re_out($channel,rise)
+          set margin [expr {$low_cycles * $period + $tRHOH + 2 * $flight_hold + $re + $pad_arc + $inside \
+            - $capture_edge * $period - $skew - $library - $uncertainty}]
+          if {$hold eq "" || $margin < [lindex $hold 0]} {
+            set hold [list $margin $edge $re $pad_arc $inside $skew [expr {$library + $uncertainty}]]
+          }
+        } else {
+          set uncertainty [expr {$target - $library - $required}]
+          set skew [expr {$re_late - $capture_early - $credit}]
+          set re $re_out($channel,fall)
+          set margin [expr {$capture_edge * $period - $tREA - 2 * $flight_setup - $re - $pad_arc - $inside \
+            - $skew - $library - $uncertainty}]
+          if {$setup eq "" || $margin < [lindex $setup 0]} {
+            set setup [list $margin $edge $re $pad_arc $inside $skew [expr {$library + $uncertainty}]]
+          }
+        }
+        append fields [format " %s_%s_pad=%.3f %s_%s_path=%.3f %s_%s_check=%.3f%+.3f" $delay $edge $pad_arc \
+          $delay $edge $inside $delay $edge $library $uncertainty]
       }
-      if {$chosen eq ""} {
-        continue
-      }
-      lassign $chosen total cell_delay delay_cell_delay pad_delay cells edge
-      set chosen_$delay $chosen
-      append fields [format " %s=%.3f %s_edge=%s %s_cells=%.3f %s_dly=%.3f %s_pad=%.3f" $delay $total \
-        $delay $edge $delay $cell_delay $delay $delay_cell_delay $delay $pad_delay]
     }
-    if {![info exists chosen_min] || ![info exists chosen_max]} {
-      unset -nocomplain chosen_min chosen_max
+    if {$hold eq "" || $setup eq ""} {
       continue
     }
-
-    set cells [lindex $chosen_min 4]
-    set delay_cells [llength [lsearch -all -glob $cells *:sg13g2_dlygate*]]
-    set capture [latency [clock_pin $register]]
-    set launch [latency $re_clock($channel)]
-    puts "dq corner=$corner bit=$name$fields delay_cells=$delay_cells capture_clock=$capture re_clock=$launch\
-      cells=[join $cells ,]"
-    lassign $chosen_min total cell_delay
-    if {$least eq "" || $total < [lindex $least 0]} {
-      set least [list $total $name]
+    puts [format "dq corner=%s bit=%s hold=%.3f hold_edge=%s setup=%.3f setup_edge=%s%s pad_slew=%.3f:%.3f\
+      capture_clock=%.3f:%.3f credit=%.3f common=%s" $corner $bit_name {*}[lrange $hold 0 1] \
+      {*}[lrange $setup 0 1] $fields \
+      [get_property $pad_pin slew_max_rise] [get_property $pad_pin slew_max_fall] $capture_early $capture_late \
+      $credit $common]
+    if {$worst_hold eq "" || [lindex $hold 0] < [lindex $worst_hold 1]} {
+      set worst_hold [concat $bit_name $hold]
     }
-    if {$least_cells eq "" || $cell_delay < [lindex $least_cells 0]} {
-      set least_cells [list $cell_delay $name]
+    if {$worst_setup eq "" || [lindex $setup 0] < [lindex $worst_setup 1]} {
+      set worst_setup [concat $bit_name $setup]
     }
-    unset chosen_min chosen_max
   }
 }
 
-if {$least ne ""} {
-  puts [format "dq_least corner=%s min=%.3f bit=%s min_cells=%.3f cells_bit=%s" $corner {*}$least {*}$least_cells]
+if {$worst_hold eq "" || $worst_setup eq ""} {
+  fail "no DQ path measured at $corner"
 } else {
-  fail "no DQ path measured"
-}
-
-# Hold side of the mode 3 capture at edge 4 with an RE# low phase of 2, as the specification
-# budgets it: tRHOH 15 ns and the fast round trip less skew and hold, 2.0 ns, plus the least
-# delay measured here. DQ_PERIOD gives another clock period.
-if {$corner eq "fast" && $least ne ""} {
-  set period [expr {[info exists ::env(DQ_PERIOD)] ? $::env(DQ_PERIOD) : [get_property [get_clocks clk] period]}]
-  set margin [expr {2 * $period + 15.0 + 2.0 + [lindex $least 0] - 4 * $period}]
-  puts [format "dq_hold period=%.3f margin=%.3f without_path=%.3f" $period $margin \
-    [expr {$margin - [lindex $least 0]}]]
-  if {$margin < 0} {
-    fail [format "mode 3 capture hold margin %.3f ns at %.3f ns" $margin $period]
+  set summary [format "dq_capture name=%s corner=%s period=%.3f constraint_period=%.3f driver=%s" $name $corner \
+    $period $constraint_period $driver]
+  foreach side {hold setup} worst [list $worst_hold $worst_setup] {
+    lassign $worst bit margin edge re pad_arc inside skew check
+    append summary [format " %s=%.3f %s_bit=%s %s_edge=%s %s_re=%.3f %s_pad=%.3f %s_path=%.3f %s_skew=%.3f\
+      %s_check=%.3f" $side $margin $side $bit $side $edge $side $re $side $pad_arc $side $inside $side $skew \
+      $side $check]
+  }
+  puts $summary
+  lassign $worst_hold hold_bit hold hold_edge
+  lassign $worst_setup setup_bit setup setup_edge
+  if {$hold < 0} {
+    fail [format "mode 3 capture hold margin %.3f ns at %.3f ns, %s corner, %s %s" $hold $period $corner \
+      $hold_bit $hold_edge]
+  }
+  if {$setup < 0} {
+    fail [format "mode 3 capture setup margin %.3f ns at %.3f ns, %s corner, %s %s" $setup $period $corner \
+      $setup_bit $setup_edge]
   }
 }
 if {$failures} {
-  puts "FAIL dq_capture: $failures failures at $corner"
   exit 1
 }
