@@ -553,6 +553,62 @@ testbench, the specification's timing derivations and the interface's registers.
        gives the reset values and mode 3 words exactly at 8.695 ns. The capture arithmetic was
        corrected with the final layout's DQ paths, which have no delay cells. The isolation gate
        and scan multiplexer add at least 0.165 ns at the fast corner, which leaves the hold side
-       0.225 ns short at 8.695 ns. That miss stands as the pending row ``dq_capture_hold``.
+       0.225 ns short at 8.695 ns. That miss stood as the pending row ``dq_capture_hold`` until
+       the check measured every term (G2).
      - ``make check-timing-rule`` (the words at 8.695 and 8.0 ns against both documents' tables,
        and a case at 8.0 ns against the interface's that fails); ``make dq-capture``
+
+Speed grade at 125 MHz
+----------------------
+
+The plan for a 125 MHz grade of the chip, laid out anew with revision 2's function and the
+testbench fixed, was reviewed by reading the plan, the specification's timing and budget
+sections, the testbench and its revision 2 patch, the DQ capture script, the run records and the
+SRAM Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An IDCODE of the grade's own fails the fixed testbench, which expects 0x24E5_3001 in the
+       reset_tap, resets_all and bscan runs, so bench, gate simulation and the boundary-scan runs
+       on the final netlist fail at any period.
+     - high
+     - The grade keeps revision 2's ID and IDCODE and its BSDL description. A host tells the
+       grades apart by TIMING0's reset value, which the powerup run checks at the run's period.
+     - the grade's bench (17 of 17) and gate simulation (24 of 24, mbist and bscan on the final
+       netlist at 8.0 ns) in its sign-off run; ``make g125-bsdl``
+   * - G2
+     - The DQ capture check took 0.8 ns for the fast input pad where the measured rising arc is
+       0.05 to 0.15 ns, and was tied to revision 2's views.
+     - high
+     - The check takes every term from the views it is given at each corner, both pad edges
+       and the RE# path, and judges setup as well as hold. Measured, the hold side is +0.327 ns
+       on release 1.0 and revision 2 at 8.695 ns, not short, since the RE# path and the skew
+       terms differ from the budget too. The setup side depends on the edge that drives DQ: with
+       the flash taken as a 16 mA pad the grade has +0.067 ns at 8.0 ns, and with the
+       constraints' sg13g2_buf_8 it misses by 2.8 ns (DQ capture record).
+     - ``make dq-capture`` on release 1.0's, revision 2's and the grade's views, and
+       ``make dq-capture-case``, a late capture clock that fails the hold side
+   * - G3
+     - Cutting the microcode fetch path with a register breaks the six-cycle status-poll loop on
+       the first poll of a LUN after reset, which the fixed testbench does not check.
+     - medium
+     - No RTL change touches the fetch path, and no macro moved. The poll-loop monitor runs
+       beside the testbench on the grade.
+     - ``poll-bound`` (every ready first poll 5 cycles, others at most 6) and
+       ``poll-bound-case`` (a copy with one more fetch cycle fails at 7)
+   * - G4
+     - The SRAM read budgets took a plain flop's 0.15 ns setup where the capture registers are
+       sg13g2_sdfrbpq_1, and a bank clock made late for the read is paid on the inputs.
+     - medium
+     - The budgets are restated with the scan flop's setup and the SRAM input setups, and the
+       capture registers sit in a strip at each SRAM's pins.
+     - ``make g125-banks``: per SRAM at the slow corner, reads +0.545 to +0.652 ns on the
+       512x32 banks, inputs +0.907 ns or more, SRAM clocks 0 to 60 ps before their captures
