@@ -404,6 +404,51 @@ folder.
      - -
      - -
      - -
+   * - 125 MHz grade, synthesis (`grade 125`_)
+     - 023abbb
+     - synthesis at 8.0 ns
+     - -2.37 est.
+     - -239.5 est.
+     - -
+     - -
+     - -
+     - 33,972 cells, 7,189 registers
+   * - 125 MHz grade, release 1.0's floorplan (`grade 125`_)
+     - working tree on 023abbb
+     - global route
+     - +0.331 after the tree, est. (512x32 read)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 125 MHz grade, capture strips (`grade 125`_)
+     - b5cb41e
+     - GDS, ECO found nothing to repair
+     - +0.344 (ECO's estimate)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+   * - 125 MHz grade sign-off (`grade 125`_)
+     - b5cb41e
+     - whole sign-off, 27 checks pass
+     - -2.518 (tdo); +0.078 clk
+     - -2.52
+     - +0.032
+     - -
+     - 0 (591 rules)
+     - 781,986 um2 of cells
+   * - DQ capture on the views (`dq capture`_)
+     - 2ae57ab
+     - hand-off views of all three databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -432,6 +477,8 @@ Records
 .. _release 1.1 sign-off: signoff_release11.rst
 .. _release 1.2 sign-off: signoff_release12.rst
 .. _bench by period: bench_period.rst
+.. _grade 125: grade125.rst
+.. _dq capture: dq_capture.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -466,3 +513,7 @@ Records
   defect runs, the R/B# and spare cases, the hand-off and the timing of the rewired registers
 * `bench by period`_: the testbench's timing words from the clock period, its runs at 8.695 and
   8.0 ns, the RTL constants tied to 115 MHz, and the DQ input paths behind the capture margin
+* `grade 125`_: the 125 MHz grade's synthesis, capture strips, closure, first sign-off, power at
+  both loads, own checks and SRAM timing
+* `dq capture`_: the mode 3 DQ capture measured on the views of release 1.0, revision 2 and the
+  grade, the board driver behind the setup side, and the failing case
