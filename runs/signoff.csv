@@ -19,6 +19,26 @@ nandseq,setup_slack_ns,-2.51548
 nandseq,synth_cells,33925
 nandseq,timed_endpoints,78248
 nandseq,wire_length_um,2.82789e+06
+nandseq_125,bench_cycles,125000
+nandseq_125,bench_flash_mbps,62.34
+nandseq_125,bench_mbist_end_ns,365526
+nandseq_125,bench_mbist_start_ns,325226
+nandseq_125,bench_window_end_ns,1.11876e+06
+nandseq_125,bench_window_start_ns,118756
+nandseq_125,cell_area_um2,781986
+nandseq_125,core_area_um2,3.79373e+06
+nandseq_125,die_area_um2,6.9696e+06
+nandseq_125,excepted_endpoints,1126
+nandseq_125,exceptions,24
+nandseq_125,hold_slack_ns,0.032103
+nandseq_125,max_delays_ns,8
+nandseq_125,multicycles,3
+nandseq_125,period_ns,8
+nandseq_125,power_mw,82.4439
+nandseq_125,setup_slack_ns,-2.51769
+nandseq_125,synth_cells,33938
+nandseq_125,timed_endpoints,78728
+nandseq_125,wire_length_um,2.86608e+06
 nandseq_rev2,bench_cycles,115008
 nandseq_rev2,bench_flash_mbps,57.38
 nandseq_rev2,bench_mbist_end_ns,391926

@@ -7,13 +7,17 @@ expands them into ONFI command, address and data cycles with a microcoded sequen
 eight LUNs behind four chip enables by status polling, and moves page data through a four-bank
 SRAM buffer at one byte every four core cycles. The core clock is 115 MHz. The chip has about
 34,000 cells, ten SRAMs and 96 pads, with an IEEE 1149.1 TAP and boundary scan, MBIST on every
-SRAM and eight scan chains. It is implemented flat, as one sign-off level `nandseq`.
+SRAM and eight scan chains. It is implemented flat, as one sign-off level `nandseq`. A speed
+grade with revision 2's function runs the core clock at 125 MHz and is laid out anew
+(`nandseq_125`, below).
 
-<img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east">
+<img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east"> <img src="doc/images/routed_125.png" width="320" alt="routed nandseq_125, the 125 MHz grade, with the same floorplan">
 
-**The design is not signed off.** Release 1.2's run ended SIGNOFF OPEN for both configurations:
-release 1.0 (`nandseq`, 27 checks pass) and revision 2 (`nandseq_rev2`, 28 checks pass), where slack
-and electrical fail only on items that `signoff/pending` lists with their figures and causes.
+**The design is not signed off.** Release 1.3's run ended SIGNOFF OPEN for all three
+configurations: release 1.0 (`nandseq`, 26 checks pass), revision 2 (`nandseq_rev2`, 27) and the
+125 MHz grade (`nandseq_125`, 26), where slack and electrical fail only on items that
+`signoff/pending` lists with their figures and causes (`tdo` and the inout ports' `tool:` row).
+The lock check, not applicable in that clean checkout, passes in the working tree and in CI.
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
@@ -31,9 +35,72 @@ pad ring, which needs more room than 52% utilization would. Later RTL changes na
 or test that called for them: the `tdo` pad (sg13g2_IOPadTriOut30mA) and two assertions for
 multicycle paths.
 
+## Release 1.3
+
+Release 1.3 is the commit that carries this section. It adds the 125 MHz speed grade. Its
+design, patches, constraints, flow and testbench are those of commit 66fd8c6, on which one
+`make signoff SIGNOFF_ARGS=--record CPUS=0-7 THREADS=8 G125_CPUS=8-14` ran in a clean checkout
+with build/ empty, in 91 minutes (runs/signoff_release13.rst). It built and signed off release
+1.0 and revision 2 on CPUs 0 to 7 and, beside them on CPUs 8 to 14, built the grade from its
+sources and signed it off. Release 1.0 and revision 2 gave their released figures, their rows
+of runs/signoff.csv are unchanged, and their GDS equal those built before the release's changes
+to the shared constraints and make file, apart from dates. The grade's rows are new. The commits
+after 66fd8c6 change only documents, run records and the figures file.
+
+Closed in this release: the grade's layout at 8.0 ns in every mode and corner but `tdo`, its IR
+drop, spares, decap, clock tree, scan, DRC, LVS, equivalence, four-state and defect runs and
+hand-off; the four-state runs' unknown program length (fixed in the grade); the DQ capture,
+now measured on each database's views and met by all three at their own clock (the row
+`dq_capture_hold` is dropped). Open, as listed: `tdo` at a 20 MHz TCK, the electrical `tool:`
+row, and the own `dq_pad_load` on all three databases. The grade's DQ capture setup margin at
+8.0 ns is 0.067 ns with the flash driving DQ as a 16 mA pad, and misses with the constraints'
+board driver (runs/dq_capture.rst).
+
+## Speed grade at 125 MHz
+
+`nandseq_125` is revision 2's function with the core clock at 125 MHz (8.0 ns), so each channel
+moves 31.25 MB/s at its peak and the chip 62.5 MB/s. It keeps release 1.0's package, pads, pad
+order, die and pad ring and drops into the same board, and the host link, TCK and scan shift are
+unchanged. Its RTL is revision 2's with grade125/g125_rtl.patch: the timing rule's mode 0 reset
+words at 8.0 ns in `nsq_config` and `nsq_timing_gen`, and every program length entry of
+`nsq_buffer` reset to 0, which clears the unknown that failed six four-state runs of release 1.0
+and revision 2. It keeps revision 2's ID, IDCODE and BSDL, and a host tells it apart by TIMING0's
+reset value (0x00076767). It is laid out anew from synthesis at 8.0 ns with release 1.0's flow
+and macro placement, and every SRAM's 32 capture registers held in a strip at its pins
+(flow/regions_125.tcl), which took the 512x32 reads from +0.33 to +0.56 ns after the tree
+(runs/grade125.rst). No RTL change was needed for timing, so the status-poll loop keeps its
+cycle counts. The specification's section on the grade gives the differences and the budgets at
+8.0 ns.
+
+The table gives the grade's figures from release 1.3's run (`release`) and the project's own checks in
+it (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.24 ns of setup uncertainty.
+
+| Target | Limit | Result | Status | Run |
+|---|---|---|---|---|
+| Core clock, register to register | 8.0 ns | met in every mode and corner, worst +0.078 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.032 ns (fast) | met | release |
+| Flash outputs and DQ over two core cycles (16 ns) | 3.9 and 4.3 ns | setup +1.761 ns slow, hold +2.277 ns fast (func) | met | release |
+| Host link | 4.5 ns | receive setup +2.359, hold +0.116 ns; transmit setup +1.581, hold +0.401 ns | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.518 ns (slow), -0.265 ns (typical), as release 1.0: the pad alone takes 4.52 ns | open | release |
+| SRAM reads into their capture registers | 0.66 ns for wire and skew on a 512x32 bank | +0.545 to +0.652 ns setup at slow on the eight banks, +1.94 ns on the microcode SRAMs; inputs +0.907 ns or more | met | `make g125-banks` |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.963 ns, 0.152 ns | met | checks |
+| Static IR drop at the heavier load (MBIST) | 1.6% per rail | VDD 0.423%, VSS 0.352%; workload 0.264% and 0.219% | met | release |
+| Power at typical | - | MBIST 68.9 mW core and 13.5 mW pads, 82.4 mW; workload 35.2 and 54.2 mW, 89.4 mW | - | release |
+| Sustained page data, both channels | at least 56.25 MB/s | 62.34 MB/s | met | release |
+| Cells | release 1.0's 34,000; the size check's ceiling 93,000 | 33,938 synthesized (release 1.0: 33,925), 32,073 without buffers and ties | met | release |
+| Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
+| Spare cells, decap | 2%, 250 um; half the free rows | 2.12%, 166.1 um; 60.0% | met | checks |
+| DRC, LVS | no marker; clean | 591 rules with density, 0 markers; 24 of 24 items | met | release |
+| Testbench, gate simulation, mutants, coverage | every run at 8.0 ns | 17 of 17; 24 of 24; 26 of 30 and 19 of 20; 98.41% lines, 96.92% branches | met | release |
+| Four-state runs, MBIST defect runs | every run | 12 of 12 with no assertion failure; 24 of 24 on both netlists | met | checks |
+| Status-poll loop | at most 6 cycles | ready first polls 5, others at most 6, in eleven runs; a copy with one more fetch cycle fails | met | checks |
+| DQ capture in mode 3 | at least 0 | 8.0 ns: hold +1.584, setup +0.067 ns; 8.695 ns: hold +0.194, setup +2.847 ns; setup -2.802 ns at 8.0 ns with the constraints' buf_8 as the flash's driver | met | checks |
+| Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins, as release 1.0; 11.62 pF extracted | open, `tool:`; open | release, checks |
+| Scan, reset outputs, equivalence, crossings, hand-off views | clean | 6,980 flops in eight chains; pass; pass; 13 of 13; 26 checks | met | release, checks |
+
 ## Release 1.2
 
-Release 1.2 is the commit that carries this section. Its design, patches, constraints, flow and
+Release 1.2 is commit 3339acf. Its design, patches, constraints, flow and
 testbench are those of commit 76b989e, on which one `make signoff SIGNOFF_ARGS=--record
 CPUS=0-7 THREADS=8` ran in a clean checkout with build/ empty, in 76 minutes
 (runs/signoff_release12.rst). It built release 1.0 and the revision 2 ECO on it and ran the
@@ -55,8 +122,9 @@ gave the release figures unchanged: flash_mbps 57.38, 115,008 cycles, the same M
 fails on its reset values, and a test copy with the rule's reset values for 8.0 ns passes all
 twelve runs (`make check-period`). Measuring the DQ input paths for the capture arithmetic showed
 that the DQ inputs have no delay cells, so the mode 3 capture's hold side is 0.225 ns short of
-the specification's budget at 8.695 ns. That own miss stands in `signoff/pending` as
-`dq_capture_hold`. The RTL, patches, constraints and flow are those of the release.
+the specification's budget at 8.695 ns. That own miss stood in `signoff/pending` as
+`dq_capture_hold` until release 1.3 measured every term of the capture. The RTL, patches,
+constraints and flow are those of the release.
 
 Against release 1.1, revision 2 now takes its spare groups by rule (the spare check passes at
 234.8 um, where it failed at 265.8 um), the MBIST defect runs and the R/B# step cases run on it
@@ -82,8 +150,9 @@ writes its hand-off views.
 
 ## Targets and results
 
-The table gives revision 2. Every figure below comes from release 1.2's run (`release`) or from
-the project's own checks in it (`checks`), unless the last column names another record. Release
+The table gives revision 2. Every figure below comes from release 1.3's run (`release`), equal to
+release 1.2's, or from the project's own checks in it (`checks`), unless the last column names
+another record. The 125 MHz grade's table is in its section above. Release
 1.0's figures in the same run are equal but where a row says otherwise. The slow corner is
 1.08 V and 125 C with 5% OCV.
 
@@ -117,12 +186,12 @@ the project's own checks in it (`checks`), unless the last column names another 
 | Scan shift through all eight chains | every chain | pass, 6,980 flops | met | checks |
 | No unknown control output after reset | none | pass | met | checks |
 | DQ pad load within the pad's tables | 10 pF | 11.62 pF extracted, 10.10 to 10.17 pF real (runs/dq_pad_load.rst) | open | checks |
-| DQ capture in mode 3, hold side | the specification's budget, at least 0 | -0.225 ns at 8.695 ns with the 0.165 ns DQ input path, no delay cells; +1.165 ns at 8.0 ns | open | `make dq-capture` (runs/bench_period.rst) |
+| DQ capture in mode 3, measured on the hand-off views | at least 0 on both sides | hold +0.327 ns (fast), setup +2.651 ns (slow) at 8.695 ns, release 1.0 alike; setup -0.218 ns with the constraints' buf_8 as the flash's driver (runs/dq_capture.rst) | met | `make dq-capture` |
 | Hand-off views against the layout, pad order | no difference | 26 checks pass | met | checks |
 | BSDL of each revision against its RTL and interface | no difference | both pass, read by the BSDL parser | met | checks |
 
 Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), of release 1.0 in
-release 1.2's run by `scripts/port_slack.py`; revision 2 differs by at most 1 ps, on DQ pins:
+release 1.2's run by `scripts/port_slack.py`, which release 1.3's run repeated; revision 2 differs by at most 1 ps, on DQ pins:
 
 | Ports | func setup | func hold | shift setup | shift hold | mbist setup | mbist hold | bscan setup | bscan hold |
 |---|---|---|---|---|---|---|---|---|
@@ -156,17 +225,20 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design; the 125 MHz grade's lock, design description and testbench at 8.0 ns, its synthesis and placement, its floorplan check with the capture strips and its failing case, and every mode's constraints on its placement. The grade's routing, sign-off and own checks run in `make signoff`, outside CI |
 | `make gds` | the whole flow to release 1.0's sealed, filled GDS |
 | `make rev2-src`, `rev2-synth`, `rev2-eco`, `rev2-gds`, `rev2-picture` | revision 2: the patched copy of the RTL and testbench (eco/), its synthesis, the metal-only ECO on release 1.0's final database (flow/eco_rev2.tcl, which chooses its spare groups by rule; `REV2_HELD_MASKS=1` routes below Metal5, see runs/eco_rev2.rst), its sealed, filled GDS, and its picture, of which doc/images/routed_rev2.png is a copy |
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture paths; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | all three configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect and poll runs, BSDL, hand-off, SRAM timing and DQ capture at 8.0 and 8.695 ns) after or, with `G125_CPUS=`, beside `signoff-releases`, which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture on revision 2's and release 1.0's views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
 | `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
 | `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, with nothing loaded at the first reset, with the probes on the mode 3 words, and without `+period_ns`, each of which must fail |
-| `make dq-capture` | after `make handoff`: the DQ input paths from pad to capture register at each corner and the hold side of the mode 3 capture; `DQ_PERIOD=8.0` for another clock period |
+| `make dq-capture` | after `make handoff`: the mode 3 DQ capture's hold and setup sides at each corner, every term timed on the hand-off views; `DQ_VIEWS=` and `DQ_NAME=` for another database's views, `DQ_PERIOD=` for another clock period, `DQ_DRIVER=constraints` for the constraints' board driver; `make dq-capture-case` must fail on a late capture clock |
+| `make g125-src`, `g125-synth`, `g125-place`, ..., `g125-gds`, `g125-picture`, `g125-handoff`, `g125-check-handoff` | the 125 MHz grade: its sources under build/nandseq_125/src, and each stage of release 1.0's flow on them with flow/config_125.mk and the constraints at 8.0 ns, in build/nandseq_125; doc/images/routed_125.png is a copy of its picture |
+| `make g125-checks`, `g125-check`, `g125-banks`, `g125-bench4`, `g125-defects`, `g125-bsdl` | the grade's own checks on its final database, its floorplan check with the capture strips, each SRAM's read and input timing, its twelve four-state runs, its MBIST defect runs on both netlists, and revision 2's BSDL against its RTL |
+| `make -f tools/sim.mk poll-bound poll-bound-case` | the status-poll loop monitor beside the testbench on the grade at 8.0 ns, and the copy with one more fetch cycle that must fail it |
 | `make case-rev2-spares` | revision 2's ECO stage with its spare candidates limited to two grid neighbours: the stage must print the miss and the spare check must fail by the same distance |
 | `make rev2-endpoints` | after `make handoff`: setup and hold at the registers that the ECO rewired, at each corner |
 | `make rev2-defects` | the four MBIST defect runs on revision 2's synthesized and final netlists in the four-state simulator, each from X, a random start and all ones |
