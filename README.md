@@ -72,6 +72,12 @@ and macro placement, and every SRAM's 32 capture registers held in a strip at it
 cycle counts. The specification's section on the grade gives the differences and the budgets at
 8.0 ns.
 
+The grade's deliverables are its sealed, filled GDS, its netlists and hand-off views (`make
+g125-handoff`, in build/nandseq_125/handoff_eco, whose pad order the hand-off check holds to
+release 1.0's table) and revision 2's BSDL description. The sign-off's gate simulation runs its
+MBIST and boundary-scan runs on the final netlist at 8.0 ns, and `make g125-defects` the MBIST
+defect runs on both netlists.
+
 The table gives the grade's figures from release 1.3's run (`release`) and the project's own checks in
 it (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.24 ns of setup uncertainty.
 
