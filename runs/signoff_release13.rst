@@ -92,3 +92,10 @@ Not run or not passed
   over 10,000 cells, and revision 2's run of them is in the ECO record.
 * The grade's setup margin of the DQ capture at 8.0 ns rests on the flash's driver being at least
   a 16 mA pad's (DQ capture record).
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of f6688b8, with an empty environment but the paths of the tools and
+the kit, passed all 14 steps in 849 s, the grade's four steps (lock, design and bench at 8.0 ns,
+placement, floorplan check, early check) taking 173 s of it.
