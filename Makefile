@@ -641,6 +641,34 @@ g125-bsdl: g125-src
 	$(MAKE) --no-print-directory check-bsdl-rev2 BSDL_REV2_RTL=$(G125_SRC)/rtl BSDL_REV2_SOURCE=$(G125_SRC)/design.json \
 	  BSDL_NAMED_RTL=build/rev2/src/rtl
 
+# The 16 KB derivative: revision 2's sources with buffer16k/b16k_rtl.patch and b16k_tb.patch on
+# top, four 1024x32 banks a channel, laid out anew from synthesis at 8.695 ns in build/nandseq_16k
+# with its own flow configuration. make d16k-STAGE runs STAGE for the derivative.
+D16K = build/nandseq_16k
+D16K_SRC = $(D16K)/src
+D16K_STAMPS = $(abspath $(D16K))/stamps
+D16K_PATCHES = $(REV2_PATCHES) $(wildcard buffer16k/b16k_*.patch)
+D16K_RTL_FILES = $(patsubst rtl/%,$(D16K_SRC)/rtl/%,$(RTL_FILES))
+D16K_RESULTS = $(abspath $(D16K))/flow/results/ihp-sg13g2/nandseq/eco
+D16K_BANK = RM_IHPSG13_1P_1024x32_c2_bm_bist
+D16K_TESTS ?=
+D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
+  FLOW_CONFIG=flow/config_16k.mk SIGNOFF_CONFIG=signoff/nandseq_16k.toml \
+  SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB_DIR)/$(D16K_BANK)_slow_1p08V_125C.lib" \
+  HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_16k.bsd FLOORPLAN_LIMITS=signoff/nandseq_16k.limits.toml
+
+.PHONY: d16k-src
+d16k-src: $(D16K_SRC)/design.json
+$(D16K_STAMPS)/src: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) $(wildcard tb/*) $(D16K_PATCHES) scripts/rev2_source.py flow/config_16k.mk
+$(D16K_SRC)/design.json: $(D16K_STAMPS)/src
+	python3 scripts/rev2_source.py --out $(D16K_SRC) $(addprefix --patch ,$(D16K_PATCHES)) \
+	  --macro RM_IHPSG13_1P_512x32_c2_bm_bist=$(D16K_BANK) --flow-config flow/config_16k.mk \
+	  $(addprefix --bench-test ,$(D16K_TESTS))
+
+d16k-%: d16k-src
+	@$(MAKE) --no-print-directory $(D16K_VARS) $*
+
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them, and
 # a speed grade's too (FLOORPLAN_BAD: settings:the expected FAIL line as a pattern without spaces)
 FLOORPLAN_LIMITS ?= signoff/nandseq.limits.toml

@@ -1,7 +1,8 @@
 """Writes revision 2's sources: a copy of the RTL and testbench with the patches of eco/ applied,
 and a design description that names the copies, so that sign-off and the flow read revision 2
 while the project's own files stay those of release 1.0. The 125 MHz speed grade is made the same
-way, with its own patch on top and its clock period and flow inputs in the description."""
+way, with its own patch on top and its clock period and flow inputs in the description, and the
+16 KB derivative with its macros and further testbench runs."""
 
 import argparse
 import json
@@ -20,6 +21,8 @@ def main():
                         help="PORT=NS: the period and target of a clock, for a speed grade")
     parser.add_argument("--flow-config", help="the flow configuration that the description names")
     parser.add_argument("--flow-sdc", action="append", default=[], help="the constraints that the description names")
+    parser.add_argument("--macro", action="append", default=[], help="OLD=NEW: a macro that the sources change")
+    parser.add_argument("--bench-test", action="append", default=[], help="a further run of the testbench")
     args = parser.parse_args()
 
     root = os.getcwd()
@@ -60,6 +63,13 @@ def main():
             sys.exit(f"rev2_source: --clock {entry} names no clock of the design")
         clocks[0]["period_ns"] = float(period)
         clocks[0]["target_ns"] = float(period)
+    for entry in args.macro:
+        old, _, new = entry.partition("=")
+        if old not in design["macros"] or not new:
+            sys.exit(f"rev2_source: --macro {entry} names no macro of the design")
+        design["macros"] = [new if name == old else name for name in design["macros"]]
+    for test in args.bench_test:
+        bench["plusargs"].append(f"+test={test}")
     if args.flow_config:
         design["flow"]["config"] = args.flow_config
     if args.flow_sdc:
