@@ -227,52 +227,70 @@ rev2-endpoints:
 	  grep '^endpoint' $(ENDPOINTS_LOG)/$$corner.log; \
 	done
 
-# The mode 3 DQ capture on a database's hand-off views, at each corner: the RE# register and its
-# output pad into the board load, the DQ pad arcs and paths to the capture registers, and the
-# clock at both ends, give the hold and setup margins of capture edge 4. DQ_VIEWS and DQ_NAME name
-# the views (revision 2's unless given), DQ_PERIOD the clock period (the views' constraints'
-# unless given). The flash drives DQ as the kit's 16 mA output pad would (DQ_DRIVER=constraints
-# takes the constraints' board driver instead). A negative margin, or a corner that did not run
-# through, fails.
+# The DQ capture of mode 3 and mode 0 reads on a database's hand-off views, at each corner: the RE#
+# register and its output pad into the board load, the DQ pad arcs and paths to the capture
+# registers, and the clock at both ends, give the hold and setup margins of each mode's capture
+# edge. DQ_VIEWS and DQ_NAME name the views (revision 2's unless given), DQ_PERIOD the clock period
+# (the views' constraints' unless given). Mode 3 takes the interface's words; mode 0 takes the
+# TIMING0 reset value of the database's RTL (DQ_RTL), or a word that a host writes (DQ_TIMING0).
+# The flash drives DQ as the kit's 16 mA output pad would (DQ_DRIVER=constraints takes the
+# constraints' board driver instead). A negative margin, or a corner that did not run through,
+# fails. Each mode gets its own verdict line.
 DQ_VIEWS ?= $(NSQ_BUILD)/handoff_rev2
 DQ_NAME ?= rev2
 DQ_PERIOD ?=
 DQ_DRIVER ?=
+DQ_RTL ?= $(REV2_SRC)/rtl
+DQ_TIMING0 ?=
+DQ_TIMING0_WORD = $(or $(DQ_TIMING0),$(shell sed -n "s/.*TIMING0_RESET = 20'h\([0-9A-Fa-f_]*\);.*/0x\1/p" $(DQ_RTL)/nsq_config.sv | tr -d _))
 DQ_CAPTURE_ROOT ?= $(NSQ_BUILD)/dq_capture
-DQ_CAPTURE_LOG = $(DQ_CAPTURE_ROOT)/$(DQ_NAME)_$(or $(DQ_PERIOD),constraints)$(if $(DQ_DRIVER),_$(DQ_DRIVER))
+DQ_CAPTURE_LOG = $(DQ_CAPTURE_ROOT)/$(DQ_NAME)_$(or $(DQ_PERIOD),constraints)$(if $(DQ_DRIVER),_$(DQ_DRIVER))$(if $(DQ_TIMING0),_$(DQ_TIMING0))
 DQ_CAPTURE_CORNERS = $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
+DQ_CAPTURE_MODES = 3 0
 dq-capture:
 	rm -rf $(DQ_CAPTURE_LOG)
 	mkdir -p $(DQ_CAPTURE_LOG)
 	@verdict=0; \
 	for corner in $(DQ_CAPTURE_CORNERS); do \
 	  DQ_VIEWS=$(abspath $(DQ_VIEWS)) DQ_NAME=$(DQ_NAME) DQ_PERIOD=$(DQ_PERIOD) DQ_DRIVER=$(DQ_DRIVER) \
+	    DQ_TIMING0=$(DQ_TIMING0_WORD) \
 	    $(FLOW) WORK_HOME=$(DQ_CAPTURE_LOG)/flow FLOW_VARIANT=dq_capture LOG_DIR=$(DQ_CAPTURE_LOG) run \
 	    CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/dq_capture.tcl RUN_LOG_NAME_STEM=run_$$corner \
 	    > $(DQ_CAPTURE_LOG)/$$corner.log 2>&1 || verdict=1; \
 	  grep -e '^re ' -e '^dq_capture ' -e '^FAIL' -e Error $(DQ_CAPTURE_LOG)/$$corner.log \
 	    || { tail -5 $(DQ_CAPTURE_LOG)/$$corner.log; verdict=1; }; \
 	done; \
-	figures=$$(for corner in $(DQ_CAPTURE_CORNERS); do grep -h '^dq_capture ' $(DQ_CAPTURE_LOG)/$$corner.log; done \
-	  | awk '{ for (i = 2; i <= NF; i++) { split($$i, field, "="); value[field[1]] = field[2] } \
-	      if (!n || value["hold"] < hold) { hold = value["hold"]; hold_corner = value["corner"] } \
-	      if (!n || value["setup"] < setup) { setup = value["setup"]; setup_corner = value["corner"] } \
-	      period = value["period"]; n++ } \
-	    END { printf "name=%s period=%s hold=%s hold_corner=%s setup=%s setup_corner=%s corners=%d", \
-	      "$(DQ_NAME)", period, hold, hold_corner, setup, setup_corner, n }'); \
-	case "$$figures" in *corners=$(words $(DQ_CAPTURE_CORNERS))) ;; *) verdict=1 ;; esac; \
-	if [ $$verdict -eq 0 ]; then echo "PASS dq_capture $$figures"; else echo "FAIL dq_capture $$figures"; fi; \
+	for mode in $(DQ_CAPTURE_MODES); do \
+	  mode_verdict=0; \
+	  if grep -h '^FAIL dq_capture: ' $(DQ_CAPTURE_LOG)/*.log | grep -v -q ': mode [0-9] capture '; then mode_verdict=1; fi; \
+	  figures=$$(for corner in $(DQ_CAPTURE_CORNERS); do grep -h "^dq_capture mode=$$mode " $(DQ_CAPTURE_LOG)/$$corner.log; done \
+	    | awk '{ for (i = 2; i <= NF; i++) { split($$i, field, "="); value[field[1]] = field[2] } \
+	        if (!n || value["hold"] < hold) { hold = value["hold"]; hold_corner = value["corner"] } \
+	        if (!n || value["setup"] < setup) { setup = value["setup"]; setup_corner = value["corner"] } \
+	        period = value["period"]; low = value["re_low"]; capture = value["capture_edge"]; n++ } \
+	      END { printf "name=%s period=%s re_low=%s capture_edge=%s hold=%s hold_corner=%s setup=%s setup_corner=%s corners=%d", \
+	        "$(DQ_NAME)", period, low, capture, hold, hold_corner, setup, setup_corner, n }'); \
+	  case "$$figures" in *corners=$(words $(DQ_CAPTURE_CORNERS))) ;; *) mode_verdict=1 ;; esac; \
+	  if grep -q "^FAIL dq_capture: mode $$mode " $(DQ_CAPTURE_LOG)/*.log; then mode_verdict=1; fi; \
+	  if [ $$mode_verdict -eq 0 ]; then echo "PASS dq_capture mode=$$mode $$figures"; \
+	  else echo "FAIL dq_capture mode=$$mode $$figures"; verdict=1; fi; \
+	done; \
 	exit $$verdict
 
 # The check must fail on the hold side for the grade's views at 8.0 ns once a copy of their
 # constraints makes the capture registers' clock late (tests/cases/dq_capture_late_clock.sdc).
 # The views as given run first, and their hold side must pass, so that the case's hold failure
-# comes from the change alone.
+# comes from the change alone. Mode 0 must fail on the setup side with a capture one edge early
+# (the grade's reset word with capture edge 6 in place of 7), while mode 3 passes in that run.
 DQ_CASE_VIEWS ?= $(G125)/handoff_eco
+DQ_CASE_RTL ?= $(G125_SRC)/rtl
 DQ_CASE_ROOT ?= $(abspath $(G125))/dq_capture
 DQ_CASE = $(DQ_CASE_ROOT)/late_clock_views
-DQ_CASE_RUN = $(MAKE) --no-print-directory dq-capture DQ_PERIOD=8.0 DQ_CAPTURE_ROOT=$(DQ_CASE_ROOT)
+DQ_CASE_RUN = $(MAKE) --no-print-directory dq-capture DQ_PERIOD=8.0 DQ_CAPTURE_ROOT=$(DQ_CASE_ROOT) DQ_RTL=$(DQ_CASE_RTL)
 DQ_HOLD_FAIL = ^FAIL dq_capture: mode 3 capture hold margin .* fast corner
+DQ_EARLY_WORD = 0x00066767
+DQ_EARLY_FAIL = ^FAIL dq_capture: mode 0 capture setup margin .* slow corner
+DQ_CORNERS_DONE = corners=$(words $(DQ_CAPTURE_CORNERS))$$
 dq-capture-case:
 	rm -rf $(DQ_CASE)
 	mkdir -p $(DQ_CASE)
@@ -281,17 +299,27 @@ dq-capture-case:
 	done
 	cat $(DQ_CASE_VIEWS)/nandseq_func.sdc tests/cases/dq_capture_late_clock.sdc > $(DQ_CASE)/nandseq_func.sdc
 	@$(DQ_CASE_RUN) DQ_VIEWS=$(DQ_CASE_VIEWS) DQ_NAME=case_as_given > $(DQ_CASE_ROOT)/case_as_given.log 2>&1; \
-	grep -q '^[A-Z]* dq_capture name=.* corners=$(words $(DQ_CAPTURE_CORNERS))$$' $(DQ_CASE_ROOT)/case_as_given.log \
-	  && ! grep -q '$(DQ_HOLD_FAIL)' $(DQ_CASE_ROOT)/case_as_given.log \
+	grep -q '^[A-Z]* dq_capture mode=3 name=.* $(DQ_CORNERS_DONE)' $(DQ_CASE_ROOT)/case_as_given.log \
+	  && ! grep -q -e '$(DQ_HOLD_FAIL)' -e '^FAIL dq_capture: mode 0 capture hold' $(DQ_CASE_ROOT)/case_as_given.log \
 	  || { cat $(DQ_CASE_ROOT)/case_as_given.log; echo "FAIL case late_clock: the views as given do not pass the hold side"; exit 1; }
 	@$(DQ_CASE_RUN) DQ_VIEWS=$(DQ_CASE) DQ_NAME=case_late_clock > $(DQ_CASE_ROOT)/case_late_clock.log 2>&1 \
 	  && { cat $(DQ_CASE_ROOT)/case_late_clock.log; echo "FAIL case late_clock: the check passed"; exit 1; }; \
 	grep -q '$(DQ_HOLD_FAIL)' $(DQ_CASE_ROOT)/case_late_clock.log \
-	  && grep -q '^FAIL dq_capture name=.* corners=$(words $(DQ_CAPTURE_CORNERS))$$' $(DQ_CASE_ROOT)/case_late_clock.log \
-	  && ! grep '^FAIL dq_capture: ' $(DQ_CASE_ROOT)/case_late_clock.log | grep -v -q ': mode 3 capture' \
+	  && grep -q '^FAIL dq_capture mode=3 name=.* $(DQ_CORNERS_DONE)' $(DQ_CASE_ROOT)/case_late_clock.log \
+	  && ! grep '^FAIL dq_capture: ' $(DQ_CASE_ROOT)/case_late_clock.log | grep -v -q ': mode [03] capture hold' \
 	  || { cat $(DQ_CASE_ROOT)/case_late_clock.log; echo "FAIL case late_clock: the check failed for another reason"; exit 1; }; \
-	grep -h -e '^[A-Z]* dq_capture name=' $(DQ_CASE_ROOT)/case_as_given.log | sed 's/^/  as given: /'; \
+	grep -h -e '^[A-Z]* dq_capture mode=' $(DQ_CASE_ROOT)/case_as_given.log | sed 's/^/  as given: /'; \
 	grep -e '^FAIL dq_capture' $(DQ_CASE_ROOT)/case_late_clock.log | sed 's/^/  /'; echo "PASS case late_clock: seen to fail"
+	@$(DQ_CASE_RUN) DQ_VIEWS=$(DQ_CASE_VIEWS) DQ_NAME=case_early_capture DQ_TIMING0=$(DQ_EARLY_WORD) \
+	  > $(DQ_CASE_ROOT)/case_early_capture.log 2>&1 \
+	  && { cat $(DQ_CASE_ROOT)/case_early_capture.log; echo "FAIL case early_capture: the check passed"; exit 1; }; \
+	grep -q '$(DQ_EARLY_FAIL)' $(DQ_CASE_ROOT)/case_early_capture.log \
+	  && grep -q '^FAIL dq_capture mode=0 name=.* capture_edge=6 .*$(DQ_CORNERS_DONE)' $(DQ_CASE_ROOT)/case_early_capture.log \
+	  && grep -q '^PASS dq_capture mode=3 name=.* $(DQ_CORNERS_DONE)' $(DQ_CASE_ROOT)/case_early_capture.log \
+	  && ! grep '^FAIL dq_capture: ' $(DQ_CASE_ROOT)/case_early_capture.log | grep -v -q ': mode 0 capture setup' \
+	  || { cat $(DQ_CASE_ROOT)/case_early_capture.log; echo "FAIL case early_capture: the check failed for another reason"; exit 1; }; \
+	grep -e '^[A-Z]* dq_capture mode=' -e '^FAIL dq_capture: ' $(DQ_CASE_ROOT)/case_early_capture.log | sed 's/^/  /'; \
+	echo "PASS case early_capture: seen to fail"
 
 # the hand-off LEF and GDS against the final layout, and the pad ring against the specification's
 # pad table; a copy of the table with two pads swapped and a LEF with a pin moved must fail it
@@ -539,7 +567,7 @@ signoff-releases: gds rev2-gds rev2-src rev2-synth
 	$(MAKE) --no-print-directory handoff check-handoff rev2-endpoints || verdict=1; \
 	$(MAKE) --no-print-directory dq-capture || verdict=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco || verdict=1; \
-	$(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(NSQ_BUILD)/handoff_eco DQ_NAME=rel10 || verdict=1; \
+	$(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(NSQ_BUILD)/handoff_eco DQ_NAME=rel10 DQ_RTL=rtl || verdict=1; \
 	exit $$verdict
 
 # The 125 MHz speed grade: revision 2's sources with grade125/g125_rtl.patch on top and the clock
@@ -609,7 +637,7 @@ signoff-g125: g125-gds
 	$(MAKE) --no-print-directory g125-handoff g125-check-handoff || verdict=1; \
 	$(MAKE) --no-print-directory g125-banks || verdict=1; \
 	for period in 8.0 8.695; do \
-	  $(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(G125)/handoff_eco DQ_NAME=g125 DQ_PERIOD=$$period || verdict=1; \
+	  $(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(G125)/handoff_eco DQ_NAME=g125 DQ_RTL=$(G125_SRC)/rtl DQ_PERIOD=$$period || verdict=1; \
 	done; \
 	$(MAKE) --no-print-directory dq-capture-case || verdict=1; \
 	exit $$verdict

@@ -612,3 +612,18 @@ SRAM Liberty files.
        capture registers sit in a strip at each SRAM's pins.
      - ``make g125-banks``: per SRAM at the slow corner, reads +0.545 to +0.652 ns on the
        512x32 banks, inputs +0.907 ns or more, SRAM clocks 0 to 60 ps before their captures
+   * - G5
+     - Every flash powers up in mode 0, and the DQ capture check judged mode 3 only. With the
+       reset values of release 1.0 and revision 2 (capture at cycle 6, 52.2 ns) the mode 0
+       setup side keeps 41 ps with the flash taken as a 16 mA pad and misses by 2.8 ns with the
+       constraints' board driver. The rule's 9.1 ns for the round trip is below the measured
+       12.13 ns (release 1.0, revision 2) and 11.93 ns (grade).
+     - medium
+     - The check judges mode 0 with the words of a TIMING0 value, by default the reset value of
+       the database's RTL. The host writes TIMING0 = 0x00076766 on release 1.0 and revision 2
+       before its first read (+8.74 ns, +5.87 ns with the board driver). The grade's reset value
+       passes with either driver and is unchanged. The specification gives the measured round
+       trip beside the rule, and the words for other periods.
+     - ``make dq-capture`` in ``make signoff`` on all three databases (both modes), with the
+       host's word as ``DQ_TIMING0``; ``make dq-capture-case``, where a capture one edge early
+       fails mode 0

@@ -348,6 +348,13 @@ and a poll gap of 17. They also meet mode 0 at any longer period. The grade has 
 and IDCODE, so a host tells it apart by the reset value of TIMING0, read before the first write
 to TIMING0.
 
+Before its first read from a flash (READ ID, READ PARAMETER PAGE or GET FEATURES), a host of
+release 1.0 or revision 2 writes TIMING0 = 0x00076766 on each channel, that is RE# low for 7
+cycles and capture at cycle 7, with the other fields as reset. The reset value captures at cycle
+6, which keeps 0.04 ns of DQ setup at the slow corner only with a flash that drives DQ as hard as
+a 16 mA pad. The word 0x00076766 keeps 5.8 ns or more with any driver that the specification
+considers. The speed grade's reset value already captures at cycle 7.
+
 A host computes the words for its part's clock by the rule of the specification: each field is
 its bound in ns divided by the ``clk`` period and rounded up, and phases take at least two cycles.
 At 8.695 ns the rule gives these words:
@@ -362,7 +369,10 @@ CONTROL  0x00001000   0x00001000
 ======== ============ ========================================
 
 CONTROL is shown with WP# low, and the host sets bit 0 to allow programs and erases. The bounds,
-the words at 8.0 ns and the DQ capture margins are in the specification.
+the words at 8.0 ns and the DQ capture margins are in the specification. The rule's capture edge
+is a budget below the measured round trip, so a host that runs a part at a period other than
+8.695 or 8.0 ns takes the capture edge and RE# low phase from the specification's DQ capture
+point instead.
 
 The channel applies TIMING0 to TIMING2 and CONTROL two cycles after the write, so the host
 writes them only while the channel is idle (STATUS[16] or [17]). WP# then meets tWW (100 ns)

@@ -366,7 +366,8 @@ Field               Bound
 WE# and RE# low     tWP and tRP, at least 2 cycles
 WE# and RE# high    tWH and tREH, or what tWC and tRC leave after the low phase, whichever is
                     longer, at least 2 cycles
-DQ capture edge     tREA + 9.1 ns, the round trip and setup of the next section
+DQ capture edge     tREA + 9.1 ns, a budget for the round trip and setup that the measured
+                    figures of the next section exceed
 tWB, tWHR, tRHW     the ONFI parameter
 tRHZ, tRR           the ONFI parameter
 tADL                70 ns in mode 3 for the earlier ONFI revisions, 400 ns otherwise
@@ -495,12 +496,36 @@ only take from that setup margin. A longer RE# low phase is no remedy, since a m
 takes four cycles.
 
 In mode 0, c is the end of the RE# low phase and tRHOH is 0, so the hold side keeps
-R + P + d - s - u, +2.72 ns on release 1.0's and revision 2's views and +2.58 ns on the grade's,
-at the fast corner. With tREA at 40 ns the setup side is c x T - 52.13 ns on release 1.0's and
-revision 2's slow terms, which gives +0.04 ns at 8.695 ns (c = 6) and +3.87 ns at 8.0 ns (c = 7),
-and c x T - 51.93 ns on the grade's, +4.07 ns at 8.0 ns. The check judges mode 3 alone, and these
-mode 0 figures are worked from the terms of the same runs.
+R + P + d - s - u, and with tREA at 40 ns the setup side loses 2 x T - 20 ns against mode 3 at
+the same c. ``make dq-capture`` judges mode 0 beside mode 3, with the RE# low phase and capture
+edge of a TIMING0 word: by default the reset value in the database's RTL, or a word that a host
+writes (``DQ_TIMING0``). Each mode prints its own summary and verdict. The margins of the reset
+values are these, from the runs of the mode 3 table.
 
+=============================== ========== ================ ============= ============= =========
+Views                           T          TIMING0, c       Hold, fast    Setup, slow   Verdict
+=============================== ========== ================ ============= ============= =========
+release 1.0, revision 2         8.695 ns   0x00066666, 6    +2.717 ns     +0.041 ns     passes
+125 MHz grade                   8.0 ns     0x00076767, 7    +2.584 ns     +4.067 ns     passes
+125 MHz grade                   8.695 ns   0x00076767, 7    +2.584 ns     +8.932 ns     passes
+release 1.0, revision 2         8.695 ns   0x00076766, 7    +2.717 ns     +8.736 ns     passes
+=============================== ========== ================ ============= ============= =========
+
+With the constraints' driver the reset values of release 1.0 and revision 2 miss setup by 2.828 ns,
+so their 41 ps rest on the flash driving DQ as hard as a 16 mA pad. The host therefore writes
+TIMING0 = 0x00076766 (RE# low 7 cycles, capture at cycle 7) on those parts before its first read,
+as the interface specification says, which keeps +8.736 ns, and +5.867 ns with the constraints'
+driver. The grade's reset value captures at cycle 7 and keeps +4.067 ns at 8.0 ns, and +1.198 ns
+with the constraints' driver.
+
+The rule's 9.1 ns for the round trip and setup was a budget. Measured at the slow corner, the
+round trip with setup, c x T - tREA less the setup margin, is 12.13 ns on release 1.0's and
+revision 2's views and 11.93 ns on the grade's, and 15.0 and 14.8 ns with the constraints' driver.
+The rule's words stay as they are, and the testbench computes its words from them. The words of
+the two supported periods, 8.695 ns and 8.0 ns, are judged by ``make dq-capture`` in both modes
+and not by the rule. A host that runs a part at a longer period takes the capture edge as
+(tREA + 12.2 ns) / T rounded up, makes the mode 0 RE# low phase no shorter than the capture edge,
+and keeps (c - low) x T within tRHOH + 2.5 ns in mode 3.
 
 Status-poll loop
 ~~~~~~~~~~~~~~~~
@@ -951,6 +976,8 @@ flash input hold                input delay 0 against the fast-corner insertion,
                                 input pad and the path to the register, with no delay cells
 DQ capture in mode 3            measured on the views (DQ capture point): +2.651 ns setup at the
                                 slow corner and +0.327 ns hold at the fast corner at 8.695 ns
+DQ capture in mode 0            measured on the views: +0.041 ns setup with the reset value,
+                                +8.736 ns with the host's word 0x00076766, +2.717 ns hold
 host receive                    10 - 0.3 - 4.5 = 5.2 ns plus the local ``host_rx_clk`` insertion.
                                 The hold check, input delay 0 against that insertion, is met by
                                 repair
@@ -988,7 +1015,7 @@ flash outputs (two cycles)      16.0 - 0.24 - 3.9 = 11.86 ns for 3.5 ns insertio
                                 output and a 4.3 ns pad at 10 pF
 flash inputs (two cycles)       16.0 - 0.24 - 4.3 = 11.46 ns for the input pad and wire
 flash input hold                as at 8.695 ns
-DQ capture in mode 3            DQ capture point gives the margins at 8.0 ns, which must be met,
+DQ capture, modes 3 and 0      DQ capture point gives the margins at 8.0 ns, which must be met,
                                 and at 8.695 ns, at which a grade part may also run
 host link and JTAG              as at 8.695 ns, since ``host_rx_clk`` and ``tck`` are unchanged.
                                 TDO stays limited by its pad at a 20 MHz TCK

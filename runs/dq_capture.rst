@@ -1,5 +1,5 @@
-DQ capture in mode 3
-====================
+DQ capture in modes 3 and 0
+===========================
 
 ``make dq-capture`` used to measure only the path from each DQ pad's p2c pin to its capture
 register and then add the specification's fixed budget for the rest of the round trip: 0.8 ns
@@ -158,6 +158,81 @@ typical parasitics failed with ``cannot read`` and ``corners=2``, and revision 2
 8.8 ns passed both sides at every corner (hold +0.124 ns, setup +0.202 ns), which exercised the
 ``PASS`` verdict.
 
+Mode 0
+------
+
+The check now judges mode 0 beside mode 3 from the same measured terms at each corner. Mode 3
+keeps the interface's words (RE# low 2, capture edge 4). Mode 0 takes the RE# low phase and the
+capture edge from a TIMING0 word: the reset value in the database's RTL (``DQ_RTL``, read from
+``TIMING0_RESET`` in ``nsq_config``), or a word given as ``DQ_TIMING0``. tREA is 40 ns and tRHOH
+0 in mode 0. Each mode prints its own ``dq_capture mode=N`` line at each corner and its own
+``PASS`` or ``FAIL dq_capture mode=N`` verdict over the three corners. ``make signoff`` runs it on
+the views of all three databases at their own clocks and on the grade at 8.695 ns.
+
+The rows below are ``make dq-capture`` on commit 9266d26 with this change, ``THREADS=1``, into a
+scratch folder of the build cache, for each views folder of the tables above, each with the
+16 mA pad (the default) and with ``DQ_DRIVER=constraints``, and for release 1.0 and revision 2 a
+second time with the host's word ``DQ_TIMING0=0x00076766``. The mode 3 verdicts equal those of the
+tables above. Margins are the worst over the corners (hold at fast, setup at slow), and the
+binding bits are mode 3's: ch0_dq[3] rise for hold and ch0_dq[1] fall for setup on release 1.0
+and revision 2, ch1_dq[3] rise and ch0_dq[0] fall on the grade.
+
+======== ======== =============== ========== ========== ================ ================
+Views    T (ns)   TIMING0         RE# low    Edge c     16 mA pad        constraints
+                                                        hold / setup     hold / setup
+======== ======== =============== ========== ========== ================ ================
+rel10    8.695    0x00066666      6          6          +2.717 / +0.041  +2.724 / -2.828
+rev2     8.695    0x00066666      6          6          +2.717 / +0.041  +2.724 / -2.828
+g125     8.0      0x00076767      7          7          +2.584 / +4.067  +2.592 / +1.198
+g125     8.695    0x00076767      7          7          +2.584 / +8.932  +2.592 / +6.063
+rel10    8.695    0x00076766      7          7          +2.717 / +8.736  +2.724 / +5.867
+rev2     8.695    0x00076766      7          7          +2.717 / +8.736  +2.724 / +5.867
+======== ======== =============== ========== ========== ================ ================
+
+Lines from revision 2's run::
+
+   PASS dq_capture mode=3 name=rev2 period=8.695 re_low=2 capture_edge=4 hold=0.327 hold_corner=fast setup=2.651 setup_corner=slow corners=3
+   PASS dq_capture mode=0 name=rev2 period=8.695 re_low=6 capture_edge=6 hold=2.717 hold_corner=fast setup=0.041 setup_corner=slow corners=3
+
+The reset values of release 1.0 and revision 2 pass mode 0 only with the 16 mA pad as the flash's
+driver, by 41 ps, and miss by 2.828 ns with the constraints' buf_8. Their reset values are in
+silicon (release 1.0) and in the hand-off (revision 2), so the interface specification now has the
+host write TIMING0 = 0x00076766 before its first read. With that word the capture moves to cycle
+7 and the RE# low phase with it, since tRHOH is 0 in mode 0 and the capture must come before RE#
+rises. The word meets ONFI mode 0 at 8.695 ns (tRP 60.9 ns, tREH 52.2 ns, tRC 113.0 ns). The
+grade's own reset value passes with either driver, so its words do not change.
+
+No word of any database's RTL changed. The testbench computes its words from the rule and the
+host's word is not one of them, so no simulation runs with 0x00076766; only this check judges it.
+
+Measured round trip
+~~~~~~~~~~~~~~~~~~~
+
+The round trip with setup at the slow corner, c x T - tREA less the mode 3 setup margin, is
+34.78 - 20 - 2.651 = 12.13 ns on release 1.0's and revision 2's views and 32.0 - 20 - 0.067 =
+11.93 ns on the grade's, and 15.0 and 14.8 ns with the constraints' driver. The specification now
+gives these beside the rule's 9.1 ns, states that the words of the two supported periods are judged
+by this check and not by the rule, and gives a host at another period the capture edge
+(tREA + 12.2 ns) / T rounded up, a mode 0 RE# low phase no shorter than it, and a mode 3 limit of
+(c - low) x T within tRHOH + 2.5 ns, from the fast-corner hold terms of 2.58 to 2.72 ns.
+
+Mode 0 failing case
+~~~~~~~~~~~~~~~~~~~
+
+``make dq-capture-case`` gains a second case: the grade's views at 8.0 ns with the grade's reset
+word moved one edge early (``DQ_TIMING0=0x00066767``, capture at cycle 6). It passes only if mode 0
+fails on the setup side at the slow corner, mode 3 passes in the same run, all corners ran, and no
+other failure appears. The late-clock case now fails on the hold side in both modes, and accepts
+hold failures only::
+
+     FAIL dq_capture: mode 3 capture hold margin -1.038 ns at 8.000 ns, fast corner, ch1_dq[3] rise
+     FAIL dq_capture: mode 0 capture hold margin -0.038 ns at 8.000 ns, fast corner, ch1_dq[3] rise
+   PASS case late_clock: seen to fail
+     FAIL dq_capture: mode 0 capture setup margin -3.933 ns at 8.000 ns, slow corner, ch0_dq[0] fall
+     PASS dq_capture mode=3 name=case_early_capture period=8.000 re_low=2 capture_edge=4 hold=1.584 hold_corner=fast setup=0.067 setup_corner=slow corners=3
+     FAIL dq_capture mode=0 name=case_early_capture period=8.000 re_low=7 capture_edge=6 hold=10.584 hold_corner=fast setup=-3.933 setup_corner=slow corners=3
+   PASS case early_capture: seen to fail
+
 Failed or unchecked
 -------------------
 
@@ -166,8 +241,7 @@ grade passes at 8.0 and 8.695 ns, so the pending row ``dq_capture_hold`` is drop
 setup margin at 8.0 ns is 0.067 ns and rests on the flash driving DQ at least as hard as that
 pad; with the constraints' buf_8 it misses by 2.802 ns. Release 1.0's layout misses 8.0 ns by
 0.129 ns. The board flight is a stated figure, and the DQ pad nets carry no extracted
-parasitics in the hand-off parasitics, only the constraints' load. The check judges mode 3 only;
-the specification's mode 0 figures are worked from the same runs' terms, and mode 0 at 8.695 ns
-keeps only +0.04 ns of setup. The timing rule's bound for the capture edge (tREA + 9.1 ns) in the
-specification's section on timing words was not changed, though the measured round trip and
-setup at the slow corner are 12.13 ns (release 1.0 and revision 2) and 11.93 ns (grade).
+parasitics in the hand-off parasitics, only the constraints' load. Mode 0 with the reset values
+of release 1.0 and revision 2 keeps 41 ps with the 16 mA pad and misses with the constraints'
+driver; the host's word 0x00076766 stands in, and no simulation runs with it. The timing rule's
+bound for the capture edge (tREA + 9.1 ns) stays in the rule and in the testbench.

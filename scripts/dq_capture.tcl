@@ -38,15 +38,23 @@ if {$driver ne "constraints"} {
   set_driving_cell -lib_cell $driver -pin pad [get_ports {ch0_dq[*] ch1_dq[*]}]
 }
 
-# mode 3 read: RE# falls at edge 0 and rises at edge 2, DQ is captured at edge 4
-set capture_edge 4
-set low_cycles 2
-set tREA 20.0
-set tRHOH 15.0
+# Mode 3 reads with the words of the interface: RE# falls at edge 0 and rises at edge 2, and DQ is
+# captured at edge 4. Mode 0 reads with the TIMING0 word that the database's reset values give
+# (DQ_TIMING0), or with a word that a host writes: RE# low phase in [11:8], capture edge in [19:16].
 set flight_hold 0.0
 set flight_setup 1.0
 set constraint_period [get_property [get_clocks clk] period]
 set period [expr {[info exists ::env(DQ_PERIOD)] && $::env(DQ_PERIOD) ne "" ? $::env(DQ_PERIOD) : $constraint_period}]
+# the flow may hand the word on in decimal
+set timing0 [expr {[info exists ::env(DQ_TIMING0)] ? $::env(DQ_TIMING0) : ""}]
+if {![regexp {^(0x[0-9A-Fa-f]{1,8}|[1-9][0-9]{0,9})$} $timing0]} {
+  puts "FAIL dq_capture: no mode 0 TIMING0 word (DQ_TIMING0 '$timing0')"
+  exit 1
+}
+set mode0_low [expr {max(2, ($timing0 >> 8) & 0xF)}]
+set mode0_capture [expr {max(1, ($timing0 >> 16) & 0xF)}]
+# mode, RE# low cycles, capture edge, tREA and tRHOH in ns
+set modes [list [list 3 2 4 20.0 15.0] [list 0 $mode0_low $mode0_capture 40.0 0.0]]
 
 proc one_cell {pattern} {
   set cells [get_cells -quiet $pattern]
@@ -224,19 +232,17 @@ foreach channel {0 1} {
           set uncertainty [expr {$required - $target - $library}]
           set skew [expr {$capture_late - $re_early - $credit}]
           set re $re_out($channel,rise)
-          set margin [expr {$low_cycles * $period + $tRHOH + 2 * $flight_hold + $re + $pad_arc + $inside \
-            - $capture_edge * $period - $skew - $library - $uncertainty}]
-          if {$hold eq "" || $margin < [lindex $hold 0]} {
-            set hold [list $margin $edge $re $pad_arc $inside $skew [expr {$library + $uncertainty}]]
+          set terms [expr {$re + $pad_arc + $inside - $skew - $library - $uncertainty}]
+          if {$hold eq "" || $terms < [lindex $hold 0]} {
+            set hold [list $terms $edge $re $pad_arc $inside $skew [expr {$library + $uncertainty}]]
           }
         } else {
           set uncertainty [expr {$target - $library - $required}]
           set skew [expr {$re_late - $capture_early - $credit}]
           set re $re_out($channel,fall)
-          set margin [expr {$capture_edge * $period - $tREA - 2 * $flight_setup - $re - $pad_arc - $inside \
-            - $skew - $library - $uncertainty}]
-          if {$setup eq "" || $margin < [lindex $setup 0]} {
-            set setup [list $margin $edge $re $pad_arc $inside $skew [expr {$library + $uncertainty}]]
+          set terms [expr {$re + $pad_arc + $inside + $skew + $library + $uncertainty}]
+          if {$setup eq "" || $terms > [lindex $setup 0]} {
+            set setup [list $terms $edge $re $pad_arc $inside $skew [expr {$library + $uncertainty}]]
           }
         }
         append fields [format " %s_%s_pad=%.3f %s_%s_path=%.3f %s_%s_check=%.3f%+.3f" $delay $edge $pad_arc \
@@ -246,41 +252,55 @@ foreach channel {0 1} {
     if {$hold eq "" || $setup eq ""} {
       continue
     }
-    puts [format "dq corner=%s bit=%s hold=%.3f hold_edge=%s setup=%.3f setup_edge=%s%s pad_slew=%.3f:%.3f\
-      capture_clock=%.3f:%.3f credit=%.3f common=%s" $corner $bit_name {*}[lrange $hold 0 1] \
+    # hold terms: RE# rise to the capture register, less skew and check; setup terms: RE# fall to
+    # the register, with skew and check
+    puts [format "dq corner=%s bit=%s hold_terms=%.3f hold_edge=%s setup_terms=%.3f setup_edge=%s%s\
+      pad_slew=%.3f:%.3f capture_clock=%.3f:%.3f credit=%.3f common=%s" $corner $bit_name {*}[lrange $hold 0 1] \
       {*}[lrange $setup 0 1] $fields \
       [get_property $pad_pin slew_max_rise] [get_property $pad_pin slew_max_fall] $capture_early $capture_late \
       $credit $common]
     if {$worst_hold eq "" || [lindex $hold 0] < [lindex $worst_hold 1]} {
       set worst_hold [concat $bit_name $hold]
     }
-    if {$worst_setup eq "" || [lindex $setup 0] < [lindex $worst_setup 1]} {
+    if {$worst_setup eq "" || [lindex $setup 0] > [lindex $worst_setup 1]} {
       set worst_setup [concat $bit_name $setup]
     }
   }
 }
 
+# each mode's margins from the worst terms: hold from the RE# rise at the end of the low phase
+# plus tRHOH, setup from tREA after the RE# fall, against the capture edge
 if {$worst_hold eq "" || $worst_setup eq ""} {
   fail "no DQ path measured at $corner"
 } else {
-  set summary [format "dq_capture name=%s corner=%s period=%.3f constraint_period=%.3f driver=%s" $name $corner \
-    $period $constraint_period $driver]
-  foreach side {hold setup} worst [list $worst_hold $worst_setup] {
-    lassign $worst bit margin edge re pad_arc inside skew check
-    append summary [format " %s=%.3f %s_bit=%s %s_edge=%s %s_re=%.3f %s_pad=%.3f %s_path=%.3f %s_skew=%.3f\
-      %s_check=%.3f" $side $margin $side $bit $side $edge $side $re $side $pad_arc $side $inside $side $skew \
-      $side $check]
-  }
-  puts $summary
-  lassign $worst_hold hold_bit hold hold_edge
-  lassign $worst_setup setup_bit setup setup_edge
-  if {$hold < 0} {
-    fail [format "mode 3 capture hold margin %.3f ns at %.3f ns, %s corner, %s %s" $hold $period $corner \
-      $hold_bit $hold_edge]
-  }
-  if {$setup < 0} {
-    fail [format "mode 3 capture setup margin %.3f ns at %.3f ns, %s corner, %s %s" $setup $period $corner \
-      $setup_bit $setup_edge]
+  foreach entry $modes {
+    lassign $entry mode low capture tREA tRHOH
+    set word "-"
+    if {$mode == 0} {
+      set word [format 0x%08X $timing0]
+    }
+    set summary [format "dq_capture mode=%d name=%s corner=%s period=%.3f constraint_period=%.3f driver=%s\
+      timing0=%s re_low=%d capture_edge=%d tREA=%.1f tRHOH=%.1f" $mode $name $corner $period $constraint_period \
+      $driver $word $low $capture $tREA $tRHOH]
+    lassign $worst_hold hold_bit terms hold_edge
+    set hold [expr {$low * $period + $tRHOH + 2 * $flight_hold + $terms - $capture * $period}]
+    lassign $worst_setup setup_bit terms setup_edge
+    set setup [expr {$capture * $period - $tREA - 2 * $flight_setup - $terms}]
+    foreach side {hold setup} margin [list $hold $setup] worst [list $worst_hold $worst_setup] {
+      lassign $worst bit terms edge re pad_arc inside skew check
+      append summary [format " %s=%.3f %s_bit=%s %s_edge=%s %s_re=%.3f %s_pad=%.3f %s_path=%.3f %s_skew=%.3f\
+        %s_check=%.3f" $side $margin $side $bit $side $edge $side $re $side $pad_arc $side $inside $side $skew \
+        $side $check]
+    }
+    puts $summary
+    if {$hold < 0} {
+      fail [format "mode %d capture hold margin %.3f ns at %.3f ns, %s corner, %s %s" $mode $hold $period $corner \
+        $hold_bit $hold_edge]
+    }
+    if {$setup < 0} {
+      fail [format "mode %d capture setup margin %.3f ns at %.3f ns, %s corner, %s %s" $mode $setup $period \
+        $corner $setup_bit $setup_edge]
+    }
   }
 }
 if {$failures} {
