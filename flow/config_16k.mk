@@ -3,3 +3,5 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+include $(NSQ_ROOT)/flow/timer_16k.mk
