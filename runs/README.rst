@@ -449,6 +449,15 @@ folder.
      - -
      - -
      - -
+   * - routed timer of the 16 KB derivative's flow on the 125 MHz grade's layout (`flow timer`_)
+     - 8d2086f
+     - ECO stage's timing, router's extraction at 1.00 and at 1.10 of the rules' capacitance
+     - +0.344 before, +0.091 after; sign-off +0.078
+     - 0
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -479,6 +488,7 @@ Records
 .. _bench by period: bench_period.rst
 .. _grade 125: grade125.rst
 .. _dq capture: dq_capture.rst
+.. _flow timer: flow_timer.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
