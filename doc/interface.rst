@@ -17,6 +17,10 @@ The 125 MHz speed grade has revision 2's function with a core clock of 8.0 ns. A
 registers it differs from revision 2 only in the reset values of TIMING0 to TIMING2 and CONTROL
 (Registers).
 
+The 16 KB derivative has revision 2's function with twice the page buffer. At the ports and
+registers it differs from revision 2 in the ID register, the BUFFER register, the number of open
+data requests (Data requests and read data), the IDCODE and the length of an MBIST run (JTAG).
+
 Ports
 -----
 
@@ -269,7 +273,8 @@ first plane followed by its byte count for the second, and that of SET FEATURES 
 the descriptor, with no request. DATA_REQ carries the descriptor's tag, the segment index s
 (bytes 512s to 512s + 511 of the stream) and the segment's byte count, which is 512 except for
 the last segment. Segments are requested in order. At most two requests are open on a channel,
-and a request is open from its DATA_REQ until the last byte of the DATA packet that answers it.
+four on the 16 KB derivative, and a request is open from its DATA_REQ until the last byte of the
+DATA packet that answers it. A host reads the limit in the BUFFER register.
 The host answers the requests of one channel in the order they were sent, each with exactly one
 DATA packet of the requested tag and length.
 
@@ -296,8 +301,9 @@ by writing 1, and a set in the cycle of the clearing write wins.
 ====== =========== ====== ============ ==============================================================
 Addr   Name        Access Reset        Fields
 ====== =========== ====== ============ ==============================================================
-0x00   ID          RO     see fields   identification, 0x4E530001 in release 1.0 and 0x4E530002 in
-                                       revision 2 and the speed grade
+0x00   ID          RO     see fields   identification, 0x4E530001 in release 1.0, 0x4E530002 in
+                                       revision 2 and the speed grade, and 0x4E540001 in the 16 KB
+                                       derivative
 0x01   STATUS      RO,W1C see fields   [0] ch0 microcode valid, [1] ch1 microcode valid, [2] MBIST
                                        requested or running, [3] protocol_error (W1C),
                                        [4] ucode_rejected (W1C), [5] an error completion is waiting,
@@ -305,6 +311,7 @@ Addr   Name        Access Reset        Fields
                                        high, [19] ch1 R/B# high (revision 2, read 0 in release 1.0)
 0x02   CONFIG      RO     QUEUE_DEPTH  [4:0] QUEUE_DEPTH
 0x03   IRQ_ENABLE  RW     0x00000038   [3] protocol_error, [4] ucode_rejected, [5] error completion
+0x04   BUFFER      RO     0x00104910   16 KB derivative only, see below; undefined in the other parts
 0x10   TIMING0     RW     0x00066666   channel 0 phases and capture point
 0x11   TIMING1     RW     0x2F180E18   channel 0 tWB, tWHR, tRHW, tADL
 0x12   TIMING2     RW     0x0509183A   channel 0 tCCS, tRHZ, tCS, tRR, see below
@@ -336,6 +343,20 @@ CONTROL     [0]       WP# level (0 after reset: write protected)
             [15:8]    poll gap, the least time from the cycle after a busy status byte to the
                       next 78h on the same LUN; other bits read 0
 =========== ========= =================================================================================
+
+BUFFER gives a channel's buffer geometry on the 16 KB derivative. Its value is constant. The other
+parts read 0 at 0x04, which a host takes as the geometry of their buffer: 8 KB, 512-byte slots,
+two open requests and eight slots in each ring.
+
+======= ================================================ ============ ===================
+Bits    Field                                            Derivative   Other parts (taken)
+======= ================================================ ============ ===================
+[7:0]   page buffer a channel, in KB                     16           8
+[11:8]  slot size as a power of two, in bytes            9 (512)      9 (512)
+[15:12] open program data requests a channel             4            2
+[23:16] slots in each of the program and read rings      16           8
+[31:24] read 0                                           0            0
+======= ================================================ ============ ===================
 
 The reset values are timing mode 0 for every ONFI revision at a ``clk`` period of 8.695 ns:
 phases of 6 cycles with capture at cycle 6, tWB 24, tWHR 14, tRHW 24, tADL 47, tCCS 58, tRHZ 24,
@@ -431,9 +452,11 @@ BYPASS        1111   bypass, 1        also every unused code
 
 In release 1.0, IDCODE 0x14E53001 is version 1, part number 0x4E53, manufacturer field 0 and bit
 0 set. In revision 2, IDCODE 0x24E53001 is version 2, with the same part number, manufacturer
-field and bit 0. The speed grade has revision 2's IDCODE. The chip has no HIGHZ, CLAMP, INTEST or
-USERCODE instruction. The BSDL description of release 1.0 is ``doc/nandseq.bsd``, and that of
-revision 2 and the speed grade ``doc/nandseq_rev2.bsd``.
+field and bit 0. The speed grade has revision 2's IDCODE. In the 16 KB derivative, IDCODE 0x14E54001
+is version 1, part number 0x4E54, manufacturer field 0 and bit 0 set. The chip has no HIGHZ,
+CLAMP, INTEST or USERCODE instruction. The BSDL description of release 1.0 is
+``doc/nandseq.bsd``, that of revision 2 and the speed grade ``doc/nandseq_rev2.bsd``, and that of
+the 16 KB derivative ``doc/nandseq_16k.bsd``. All three have the same boundary register.
 
 The MBIST data register captures {fail[9:0], running, done} in Capture-DR: bit 0 done, bit 1
 running, and bits 2 to 11 the fail bits of channel 0's microcode SRAM, channel 0's banks 0 to 3,
@@ -443,6 +466,7 @@ unstarted descriptors of both channels with status 0x03. The run starts when bot
 idle. It runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) with data
 background all zeros, on all ten macros at once, each over its own depth, and takes 5,120
 cycles of ``clk`` plus 11 from the synchronized request for the enables and the last compares.
+On the 16 KB derivative the banks hold 1,024 words, and a run takes 10,240 cycles plus 11.
 Starting a run clears done and the fail bits. A request while a run is requested or running is
 ignored, and so is a request within three TCK cycles of the previous one, while its handshake is
 still crossing.

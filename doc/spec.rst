@@ -17,7 +17,8 @@ registers is specified in the interface specification, and this document gives t
 it. It describes two revisions of the chip: release 1.0, as taped out, and revision 2, the design
 handed off now, which is made from release 1.0 by a change of its metal layers (Revisions). A
 speed grade with revision 2's function runs the core clock at 125 MHz and is laid out anew (Speed
-grade at 125 MHz).
+grade at 125 MHz), and so is a derivative with twice the page buffer (Derivative with 16 KB
+buffers).
 
 Data flow
 ---------
@@ -1217,7 +1218,7 @@ Revisions
 
 Release 1.0 is the chip as taped out. Its RTL, testbench and flow are kept as they are, so that
 the flow still builds its database and GDS, and every figure in this document comes from release
-1.0 unless it names revision 2 or the speed grade.
+1.0 unless it names revision 2, the speed grade or the 16 KB derivative.
 
 Revision 2 lets the host read each channel's R/B# and tells itself apart from release 1.0:
 
@@ -1317,3 +1318,92 @@ halo (20 um) away from the macro: south of channel 0's macros (R0) and west of c
 The read path of a 512x32 bank, with 0.66 ns for wire and skew, then runs no farther than the
 halo and the strip. The clock structure, power grid, spare cells, decap, scan and MBIST are as
 for release 1.0.
+
+Derivative with 16 KB buffers
+-----------------------------
+
+The derivative ``nandseq_16k`` has revision 2's function at 115 MHz with each channel's page
+buffer doubled to 16 KB, for hosts that answer a data request late. Each channel's four banks are
+RM_IHPSG13_1P_1024x32_c2_bm_bist macros (416.64 x 336.46 um) in place of the 512x32 ones, and
+the microcode SRAMs stay 256x32. It has release 1.0's package, pads, pad order, die and pad ring,
+and the same throughput goal of 51.75 MB/s. Its layout is made anew from synthesis at 8.695 ns,
+with every mask new.
+
+Word w of a channel's buffer has 12 bits and is in bank w[1:0] at row w[11:2]. Words 0 to 2047
+form the program ring and words 2048 to 4095 the read ring, each of sixteen slots of 512 bytes
+(slot s of ring r is words {r, s, 0..127}). Segments stay 512 bytes, so every packet keeps its
+length fields, and the bank arbitration and word rates are those of Buffer and data requests. The
+rules given there hold with two numbers changed: at most four requests are open per channel, and
+each ring holds sixteen segments. The packet decoder keeps the four open requests of each channel
+in arrival order, and a DATA packet must match the oldest. The fill side still runs at most one
+job ahead of the flash side.
+
+Four open requests hold 2,048 bytes, which the flash side moves in 71.2 us at 28.75 MB/s. The
+request for a segment leaves when the segment four places before it is full, and the DATA packet
+that answers it spends about 5 us on the link (516 bytes at 100 MHz), so a host that answers
+within about 66 us of each request never pauses the bus. A later answer pauses the data phase
+between bytes and loses nothing. The read ring of 8 KB covers 285 us of a host that stops taking
+transmit bytes before the flash read pauses.
+
+Each ring's pointers count slots modulo twice the ring's size, so the program pointers have five
+bits and the read pointers six. A completion is queued with the count of read segments closed at
+that moment as its mark, and is released when the count of announced segments has reached the
+mark, judged by the sign of the six-bit difference. Up to sixteen segments can be closed and not
+yet announced, for example when a read fills the whole read ring while the host holds the
+transmit side and the event register is taken by another event. A five-bit difference reads
+sixteen ahead as behind and releases the read's completion before its READ_DATA packets, so the
+marks and both counts have six bits.
+
+MBIST runs March C- over 1,024 addresses with a 10-bit counter: 10 operations a word, 10,240
+cycles for the banks, with each microcode SRAM selected only for addresses below 256. The BIST
+enable is high for 10,246 cycles, and a run takes 10,251 cycles (89.1 us) from the synchronized
+request to done, 10,253 from the Update-DR.
+
+The RTL is release 1.0's with revision 2's patch in ``eco/`` and the derivative's patch in
+``buffer16k/``, applied to a copy under ``build/`` by ``make d16k-src``. Beside the wider buffer
+addresses, ring pointers, length and tag tables, open-request entries and MBIST counter, the patch
+resets every program length entry of ``nsq_buffer`` to 0, as in the speed grade, and sets the
+constants of the ID, IDCODE and BUFFER registers. The speed grade's reset words are not carried,
+so the timing registers reset as in revision 2. No register is added on the microcode fetch path,
+so the cycle counts of the status-poll loop hold.
+
+The derivative has its own ID (0x4E540001, part number 0x4E54, version 1) and IDCODE
+(0x14E54001), and its own BSDL description with revision 2's boundary register. A host reads the
+buffer geometry in the BUFFER register at 0x04, which the other parts leave undefined, so that one
+driver serves every part. The values are in the interface specification.
+
+================================= ============================ ===================================
+Item                              Revision 2                   16 KB derivative
+================================= ============================ ===================================
+sign-off configuration            ``nandseq_rev2``             ``nandseq_16k``
+buffer banks a channel            four 512x32, 8 KB            four 1024x32, 16 KB
+buffer word, bank row             11 bits, w[10:2]             12 bits, w[11:2]
+slots in each ring                8                            16
+open data requests a channel      2                            4
+read ring covers                  142 us                       285 us
+completion marks, closed and      5 bits                       6 bits
+announced counts
+MBIST addresses                   512, 5,120 cycles            1,024, 10,240 cycles
+MBIST run to done                 5,131 cycles                 10,251 cycles
+program length entries            not reset                    reset to 0
+BUFFER (0x04)                     reads 0                      0x00104910
+ID register                       0x4E530002                   0x4E540001
+IDCODE                            0x24E53001                   0x14E54001
+BSDL description                  ``doc/nandseq_rev2.bsd``     ``doc/nandseq_16k.bsd``
+layout                            metal-only ECO of release    from synthesis at 8.695 ns, every
+                                  1.0                          mask new
+bank read budget                  1.33 ns                      0.41 ns
+================================= ============================ ===================================
+
+At the slow corner the 1024x32 read takes 7.32 ns rising (7.69 ns derated) and 7.20 ns falling
+under the conditions of Timing budgets, and its output transitions are the 512x32's, so the
+capture register's setup stays 0.33 ns. The read leaves 8.695 - 0.261 - 7.69 - 0.33 = 0.41 ns for
+wire and skew, 0.25 ns less than the speed grade's 512x32 reads at 8.0 ns, and the capture
+registers therefore sit in a strip at each macro's pins, as in the speed grade. A second read
+cycle would change the bank arbitration and is not used.
+
+Synthesis of the derivative (``make d16k-synth``) gives 37,430 instances with 7,762 registers,
+against 34,001 and 7,189 for revision 2 by the same synthesis (``make rev2-synth``). Without pads,
+SRAMs, buffers and tie cells the counts are 35,203 and 32,039. The growth is the sixteen-entry
+length and tag tables of both rings in each channel, the four open-request entries of each channel
+and the wider pointers.
