@@ -669,6 +669,42 @@ $(D16K_SRC)/design.json: $(D16K_STAMPS)/src
 d16k-%: d16k-src
 	@$(MAKE) --no-print-directory $(D16K_VARS) $*
 
+# The derivative's BSDL: IDCODE version 1 with its own part number and revision 2's boundary
+# register, written from the same table and checked against the derivative's RTL and the
+# interface's IDCODE sentence of that part. d16k-bsdl-netlist runs the testbench's TAP and
+# boundary-scan runs on the derivative's final netlist, which read the same table, with the
+# 1024x32 bank's model in place of the 512x32's.
+D16K_BSDL = doc/nandseq_16k.bsd
+D16K_BSDL_PART = --part 4E54 --name "the 16 KB derivative" --target d16k-bsdl-file
+D16K_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+D16K_KIT_MODELS = $(D16K_KIT)/sg13g2_io/verilog/sg13g2_io.v $(D16K_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(D16K_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(D16K_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(D16K_KIT)/sg13g2_sram/verilog/$(D16K_BANK).v $(D16K_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: d16k-bsdl d16k-bsdl-file d16k-bsdl-netlist check-bsdl-d16k
+d16k-bsdl-file: d16k-src
+	python3 scripts/bsdl.py --revision 1 $(D16K_BSDL_PART) --rtl $(D16K_SRC)/rtl --output $(D16K_BSDL)
+
+# the check must fail on release 1.0's RTL (its IDCODE) and on revision 2's description
+d16k_bsdl_case = python3 scripts/bsdl.py --revision 1 $(D16K_BSDL_PART) $(2) > build/checks/d16k/$(1).log 2>&1 \
+  && { cat build/checks/d16k/$(1).log; echo "FAIL case $(1): the check passed"; exit 1; }; \
+  grep -q '$(3)' build/checks/d16k/$(1).log || { cat build/checks/d16k/$(1).log; \
+  echo "FAIL case $(1): the check failed for another reason"; exit 1; }; \
+  sed 's/^/  /' build/checks/d16k/$(1).log; echo "PASS case $(1): seen to fail"
+
+d16k-bsdl: d16k-src
+	$(MAKE) --no-print-directory check-bsdl-d16k BSDL_PART_ARGS='$(D16K_BSDL_PART)' CHECK_BUILD=build/checks/d16k
+	@$(call d16k_bsdl_case,d16k_bsdl_rel10_rtl,--rtl rtl --check $(D16K_BSDL),IDCODE differs from the interface)
+	@$(call d16k_bsdl_case,d16k_bsdl_rev2_file,--rtl $(D16K_SRC)/rtl --check doc/nandseq_rev2.bsd,gives IDCODE 0x24E53001)
+
+check-bsdl-d16k: bsdl-parser | $(CHECK_BUILD)
+	$(call bsdl_check,1,$(D16K_BSDL),$(D16K_SRC)/rtl)
+
+d16k-bsdl-netlist: d16k-bsdl
+	rm -rf build/defects/d16k_bsdl
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4-defects SIM4_SRC=$(D16K_SRC) \
+	  SIM4_NETLIST=$(D16K_RESULTS)/6_final.v SIM4_BUILD=build/defects/d16k_bsdl DEFECT_RUNS="reset_tap bscan" \
+	  KIT_MODELS="$(D16K_KIT_MODELS)"
+
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them, and
 # a speed grade's too (FLOORPLAN_BAD: settings:the expected FAIL line as a pattern without spaces)
 FLOORPLAN_LIMITS ?= signoff/nandseq.limits.toml

@@ -124,10 +124,11 @@ bsdl-parser: | $(CHECK_BUILD)
 	@command -v $(BSDL_PARSER) > /dev/null || { \
 	  echo "FAIL bsdl: no BSDL parser $(BSDL_PARSER), so no description was checked"; exit 1; }
 
-# revision, description, RTL folder
+# revision, description, RTL folder; BSDL_PART_ARGS names another part with the same TAP
+BSDL_PART_ARGS ?=
 define bsdl_check
 	@python3 scripts/bsdl.py --revision $(1) --rtl $(3) $(if $(BSDL_NAMED_RTL),--named-rtl $(BSDL_NAMED_RTL)) \
-	  --table $(BSDL_TABLE) --check $(2)
+	  --table $(BSDL_TABLE) $(BSDL_PART_ARGS) --check $(2)
 	@echo "bsdl test $(2)" | $(BSDL_PARSER) -q > $(CHECK_BUILD)/bsdl_parse_rev$(1).log 2>&1; \
 	  if grep -q -e '-E-' -e '^error' $(CHECK_BUILD)/bsdl_parse_rev$(1).log \
 	    || ! grep -q 'passed BSDL stage correctly' $(CHECK_BUILD)/bsdl_parse_rev$(1).log; then \
