@@ -1365,7 +1365,12 @@ addresses, ring pointers, length and tag tables, open-request entries and MBIST 
 resets every program length entry of ``nsq_buffer`` to 0, as in the speed grade, and sets the
 constants of the ID, IDCODE and BUFFER registers. The speed grade's reset words are not carried,
 so the timing registers reset as in revision 2. No register is added on the microcode fetch path,
-so the cycle counts of the status-poll loop hold.
+so the cycle counts of the status-poll loop hold. The boundary register's selection between the
+functional drive and the update stage is a kit multiplexer in the derivative, like the other
+test selections (Test structures), because synthesis of its sources built five of these
+selections with a consensus term of both inputs. Case analysis on ``extest`` then left a path
+from the update stage on ``tck`` through the DQ pads to the DQ input registers on ``clk`` in
+the functional and MBIST modes, about 10 ns against the 8 ns bound on crossings.
 
 The derivative has its own ID (0x4E540001, part number 0x4E54, version 1) and IDCODE
 (0x14E54001), and its own BSDL description with revision 2's boundary register. A host reads the
@@ -1402,8 +1407,8 @@ wire and skew, 0.25 ns less than the speed grade's 512x32 reads at 8.0 ns, and t
 registers therefore sit in a strip at each macro's pins, as in the speed grade. A second read
 cycle would change the bank arbitration and is not used.
 
-Synthesis of the derivative (``make d16k-synth``) gives 37,430 instances with 7,762 registers,
+Synthesis of the derivative (``make d16k-synth``) gives 37,548 instances with 7,762 registers,
 against 34,001 and 7,189 for revision 2 by the same synthesis (``make rev2-synth``). Without pads,
-SRAMs, buffers and tie cells the counts are 35,203 and 32,039. The growth is the sixteen-entry
+SRAMs, buffers and tie cells the counts are 35,318 and 32,039. The growth is the sixteen-entry
 length and tag tables of both rings in each channel, the four open-request entries of each channel
 and the wider pointers.
