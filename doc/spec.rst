@@ -1409,6 +1409,8 @@ cycle would change the bank arbitration and is not used.
 
 Synthesis of the derivative (``make d16k-synth``) gives 37,548 instances with 7,762 registers,
 against 34,001 and 7,189 for revision 2 by the same synthesis (``make rev2-synth``). Without pads,
-SRAMs, buffers and tie cells the counts are 35,318 and 32,039. The growth is the sixteen-entry
-length and tag tables of both rings in each channel, the four open-request entries of each channel
-and the wider pointers.
+SRAMs, buffers and tie cells the counts are 35,318 and 32,039. The size check of the derivative's
+sign-off (``signoff run signoff/nandseq_16k.toml --only lock,design,size``) counts 37,514 cells and
+35,335 without buffers and ties, against revision 2's 33,967 in the figures of its sign-off runs.
+The growth is the sixteen-entry length and tag tables of both rings in each channel, the four
+open-request entries of each channel and the wider pointers.
