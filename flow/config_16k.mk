@@ -3,3 +3,19 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+# Banks 30 um from their pad edges and 80 um from the side edges, which leaves about 213 x 211 um
+# between the two blocks' near corners; the floorplan check takes the derivative's inset range
+# wherever BANK_PAD_INSET is set.
+export MACRO_PLACEMENT_TCL = $(NSQ_ROOT)/flow/macro_place_16k.tcl
+export BANK_PAD_INSET = 30
+export BANK_SIDE_INSET = 80
+
+# flash bands beside the blocks, and each SRAM's read capture registers in a strip at its pins
+export PRE_GLOBAL_PLACE_TCL = $(NSQ_ROOT)/flow/regions_16k.tcl
+export CAPTURE_DEPTH = 30
+export NORTH_BAND_UNITS = u_core.u_ch0.u_io.*
+export EAST_BAND_UNITS = u_core.u_ch1.u_io.*
+
+# spare groups as release 1.0's, with the pad-side points of the blocks dropped
+export PRE_RESIZE_TCL = $(NSQ_ROOT)/flow/spare_cells_16k.tcl
