@@ -13,6 +13,11 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO"}
 PAD_SIDES = {"IO_WEST_PINS": "west", "IO_NORTH_PINS": "north", "IO_EAST_PINS": "east", "IO_SOUTH_PINS": "south"}
 NORTHEAST_SQUARE = 500.0
 NORTH_INSET = (60.0, 150.0)
+# the 16 KB derivative's 1024x32 blocks, selected by BANK_PAD_INSET in its settings: close to their
+# pad edges, the release's distance from the side edges, and the corridor between them
+PAD_INSET_16K = (20.0, 45.0)
+SIDE_INSET_16K = (70.0, 100.0)
+CORRIDOR_16K = 200.0
 UTILIZATION = (0.25, 0.55)
 SCAN_CHAINS = 8
 
@@ -133,7 +138,8 @@ def main():
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, "sg13g2_io.lef"),
                             os.path.join(sram, "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
-                            os.path.join(sram, "RM_IHPSG13_1P_512x32_c2_bm_bist.lef")])
+                            os.path.join(sram, "RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
+                            os.path.join(sram, "RM_IHPSG13_1P_1024x32_c2_bm_bist.lef")])
     design = read_def(args.def_file)
     dbu = design["dbu"]
     components = design["components"]
@@ -184,6 +190,14 @@ def main():
     halo = float(settings["MACRO_HALO"])
     channel = float(settings["BANK_CHANNEL"])
     centre_x, centre_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    derivative = "BANK_PAD_INSET" in settings
+    blocks = {}
+    if derivative:
+        pad_inset, side_inset = float(settings["BANK_PAD_INSET"]), float(settings["BANK_SIDE_INSET"])
+        check.expect(PAD_INSET_16K[0] <= pad_inset <= PAD_INSET_16K[1],
+                     f"settings: banks {pad_inset:g} um from their pad edges, within {PAD_INSET_16K}")
+        check.expect(SIDE_INSET_16K[0] <= side_inset <= SIDE_INSET_16K[1],
+                     f"settings: banks {side_inset:g} um from the side edges, within {SIDE_INSET_16K}")
     for ch, orient, facing in ((0, "N", "south"), (1, "E", "west")):
         banks = [macros.get(f"u_core.u_ch{ch}.u_buf.u_bank{b}.u_mem") for b in range(4)]
         ucode = macros.get(f"u_core.u_ch{ch}.u_seq.u_ucode.u_mem")
@@ -193,18 +207,33 @@ def main():
         check.expect(all(b[4] == orient for b in banks + [ucode]),
                      f"channel {ch}: every SRAM {'R0' if orient == 'N' else 'R270'}, pins facing {facing}")
         block = (min(b[0] for b in banks), min(b[1] for b in banks), max(b[2] for b in banks), max(b[3] for b in banks))
+        blocks[ch] = block
         mid_x, mid_y = (block[0] + block[2]) / 2, (block[1] + block[3]) / 2
         if ch == 0:
             rows = sorted({round(b[1], 2) for b in banks})
             gap = rows[1] - (rows[0] + banks[0][3] - banks[0][1]) if len(rows) == 2 else 0
             inset = core[3] - block[3]
             check.expect(mid_x < centre_x and mid_y > centre_y, "channel 0: bank block toward the northwest")
-            check.expect(NORTH_INSET[0] <= inset <= NORTH_INSET[1], f"channel 0: block {inset:.1f} um in from the north edge")
+            if derivative:
+                side = block[0] - core[0]
+                check.expect(PAD_INSET_16K[0] <= inset <= PAD_INSET_16K[1] and abs(inset - pad_inset) <= 1.0,
+                             f"channel 0: block {inset:.1f} um in from the north edge, within {PAD_INSET_16K} and as set")
+                check.expect(SIDE_INSET_16K[0] <= side <= SIDE_INSET_16K[1] and abs(side - side_inset) <= 1.0,
+                             f"channel 0: block {side:.1f} um in from the west edge, within {SIDE_INSET_16K} and as set")
+            else:
+                check.expect(NORTH_INSET[0] <= inset <= NORTH_INSET[1], f"channel 0: block {inset:.1f} um in from the north edge")
             check.expect(ucode[0] >= block[2], "channel 0: microcode east of its block")
         else:
             columns = sorted({round(b[0], 2) for b in banks})
             gap = columns[1] - (columns[0] + banks[0][2] - banks[0][0]) if len(columns) == 2 else 0
             check.expect(mid_x > centre_x and mid_y < centre_y, "channel 1: bank block toward the southeast")
+            if derivative:
+                inset = core[2] - block[2]
+                side = block[1] - core[1]
+                check.expect(PAD_INSET_16K[0] <= inset <= PAD_INSET_16K[1] and abs(inset - pad_inset) <= 1.0,
+                             f"channel 1: block {inset:.1f} um in from the east edge, within {PAD_INSET_16K} and as set")
+                check.expect(SIDE_INSET_16K[0] <= side <= SIDE_INSET_16K[1] and abs(side - side_inset) <= 1.0,
+                             f"channel 1: block {side:.1f} um in from the south edge, within {SIDE_INSET_16K} and as set")
             check.expect(ucode[1] >= block[3], "channel 1: microcode north of its block")
         check.expect(gap >= channel - 0.5, f"channel {ch}: datapath channel of {gap:.1f} um between the bank rows")
         if "CAPTURE_DEPTH" not in settings:
@@ -234,8 +263,29 @@ def main():
             check.expect(len(registers) == 32 and not outside,
                          f"{base}: {len(registers)} capture registers in the {depth:.0f} um strip at its pins {outside[:3]}")
     square = (core[2] - NORTHEAST_SQUARE, core[3] - NORTHEAST_SQUARE, core[2], core[3])
-    intruders = [n for n, b in macros.items() if overlaps((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), square)]
-    check.expect(not intruders, f"northeast {NORTHEAST_SQUARE:.0f} um square free of macros and halos {intruders}")
+    if not derivative:
+        intruders = [n for n, b in macros.items() if overlaps((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), square)]
+        check.expect(not intruders, f"northeast {NORTHEAST_SQUARE:.0f} um square free of macros and halos {intruders}")
+    else:
+        # the square holds the sequencers and microcode SRAMs, and no bank
+        intruders = [n for n, b in macros.items() if ".u_bank" in n
+                     and overlaps((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), square)]
+        check.expect(not intruders, f"northeast {NORTHEAST_SQUARE:.0f} um square free of banks and their halos {intruders}")
+        ucodes = [n for n in macros if ".u_ucode." in n]
+        outside = [n for n in ucodes if not overlaps(macros[n], square)]
+        check.expect(len(ucodes) == 2 and not outside, f"both microcode SRAMs reach into the northeast square {outside}")
+        if len(blocks) == 2:
+            across = blocks[1][0] - blocks[0][2]
+            up = blocks[0][1] - blocks[1][3]
+            check.expect(min(across, up) >= CORRIDOR_16K,
+                         f"corridor of {across:.1f} x {up:.1f} um between the blocks' near corners, at least {CORRIDOR_16K:.0f}")
+            # the strips between each block and its pads carry wires only
+            strips = {0: (blocks[0][0], blocks[0][3], blocks[0][2], core[3]), 1: (blocks[1][2], blocks[1][1], core[2], blocks[1][3])}
+            for ch, strip in strips.items():
+                inside = [n for n, c in components.items() if c[0].startswith("sg13g2_")
+                          and not c[0].startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner"))
+                          and overlaps(box(design, sizes, n), strip)]
+                check.expect(not inside, f"channel {ch}: no cells between the block and its pads {inside[:3]}")
 
     # scan chains
     drivers = {}
