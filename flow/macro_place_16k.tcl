@@ -30,13 +30,11 @@ proc put {inst x y orientation} {
   $inst setPlacementStatus LOCKED
 }
 
-# Rows between a block's halo and its pad edge would hold a few cells cut off from the core, so
-# that strip is kept for the wires that run along it.
-proc keep_clear {x0 y0 x1 y1} {
+proc keep_clear {reason x0 y0 x1 y1} {
   global block dbu
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  utl::info FLW 903 [format "no cells between block and pads in %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
+  utl::info FLW 903 [format "no cells %s: %.1f %.1f %.1f %.1f" $reason $x0 $y0 $x1 $y1]
 }
 
 # channel 0: banks R0 in a 2 x 2 block at the northwest, pins facing south
@@ -56,7 +54,14 @@ put [lindex $banks0 0] $block0_x $upper_y R0
 put [lindex $banks0 1] $right_x $upper_y R0
 put [lindex $banks0 2] $block0_x $lower_y R0
 put [lindex $banks0 3] $right_x $lower_y R0
-keep_clear [expr {$block0_x - $halo}] [expr {$block0_top + $halo}] [expr {$block0_east + $halo}] $core_uy
+
+# Rows between a block's halo and its pad edge would hold a few cells cut off from the core, so
+# that strip is kept for the wires along it. The upper banks' wires leave the block through the
+# gap between its columns, and cells packed at the gap's mouth, between the lower banks' capture
+# strips, overflowed the global route there.
+keep_clear "between block and pads" [expr {$block0_x - $halo}] [expr {$block0_top + $halo}] \
+  [expr {$block0_east + $halo}] $core_uy
+keep_clear "at the mouth of the gap" [expr {$right_x - $gap}] [expr {$lower_y - $halo - $strip}] $right_x $lower_y
 
 # channel 1: banks R270 in a 2 x 2 block at the southeast, pins facing west
 set banks1 {}
@@ -73,7 +78,9 @@ put [lindex $banks1 0] $east_x $upper1_y R270
 put [lindex $banks1 1] $east_x $block1_y R270
 put [lindex $banks1 2] $west_x $upper1_y R270
 put [lindex $banks1 3] $west_x $block1_y R270
-keep_clear [expr {$block1_east + $halo}] [expr {$block1_y - $halo}] $core_ux [expr {$block1_top + $halo}]
+keep_clear "between block and pads" [expr {$block1_east + $halo}] [expr {$block1_y - $halo}] \
+  $core_ux [expr {$block1_top + $halo}]
+keep_clear "at the mouth of the gap" [expr {$west_x - $halo - $strip}] [expr {$upper1_y - $gap}] $west_x $upper1_y
 
 # microcode SRAMs in the northeast square, inside the two flash bands: channel 1's along the east
 # band with its top at the north band, channel 0's along the north band west of channel 1's

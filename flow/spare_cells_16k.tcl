@@ -2,7 +2,7 @@
 # every SRAM and one every 250 um along each pad band, each group with its inputs tied low. The
 # derivative's bank blocks stand closer to their pad edges than the margin, so a point beyond the
 # core edge is dropped instead of moved.
-global macro_boxes halo margin core_lx core_ly core_ux core_uy dbu
+global macro_boxes halo margin core_lx core_ly core_ux core_uy dbu keepouts
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
@@ -127,10 +127,19 @@ proc band_region {x y} {
   return NULL
 }
 
+# hard placement blockages keep every group out
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # each group goes onto legal sites of one row and stays there, so that legalization in crowded
 # rows such as the bank channels cannot scatter it
 proc group_row {x y width} {
-  global dbu
+  global dbu keepouts
   set want_x [expr {round($x * $dbu) - $width / 2}]
   set want_y [expr {round($y * $dbu)}]
   set best {}
@@ -142,7 +151,14 @@ proc group_row {x y width} {
     set site [[$row getSite] getWidth]
     set x0 [expr {[$box xMin] + (($x0 - [$box xMin]) / $site) * $site}]
     set distance [expr {abs($x0 - $want_x) + abs([$box yMin] - $want_y)}]
-    if {$distance < $best_distance} {
+    set kept_out 0
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x0 < $kx1 && $kx0 < $x0 + $width && [$box yMin] < $ky1 && $ky0 < [$box yMax]} {
+        set kept_out 1
+      }
+    }
+    if {!$kept_out && $distance < $best_distance} {
       set best [list $x0 [$box yMin] [$row getOrient]]
       set best_distance $distance
     }
