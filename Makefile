@@ -689,6 +689,39 @@ check: $(NSQ_BUILD)/3_place.def
 layout-check: $(RESULTS)/3_place.odb
 	DESIGN_DB=$< $(PNR_RUN) scripts/check_layout.tcl
 
+# Estimates on a stage's database (ESTIMATE_STAGE: 3_3_place_gp, 3_place, 4_cts, 5_1_grt or
+# 5_route): each SRAM's read and input sides, the worst clk paths off the reads and each clock's
+# worst hold, at both corners with the functional constraints; on a stage before the flow's global
+# route, that route's overflow. ESTIMATE_MAP=1 adds the open router's congestion map of the placed
+# design in the corridor and channels of the bank blocks.
+ESTIMATE_STAGE ?= 3_place
+ESTIMATE_MAP ?=
+ESTIMATE = $(NSQ_BUILD)/estimate
+ESTIMATE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*x32_c2_bm_bist.lef)
+.PHONY: estimate
+estimate: $(RESULTS)/$(ESTIMATE_STAGE).odb
+	mkdir -p $(ESTIMATE)
+	@for corner in slow fast; do \
+	  $(FLOW) LOG_DIR=$(ESTIMATE) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/bank_estimate.tcl \
+	    RUN_LOG_NAME_STEM=$(ESTIMATE_STAGE)_$$corner ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    > $(ESTIMATE)/$(ESTIMATE_STAGE)_$$corner.out 2>&1 || { tail -5 $(ESTIMATE)/$(ESTIMATE_STAGE)_$$corner.out; exit 1; }; \
+	  grep -e '^bank' -e '^clk_path' -e '^hold' -e '^worst slack' $(ESTIMATE)/$(ESTIMATE_STAGE)_$$corner.out; \
+	done
+	@case $(ESTIMATE_STAGE) in 5*) ;; *) \
+	  $(FLOW) LOG_DIR=$(ESTIMATE) run RUN_SCRIPT=$(CURDIR)/scripts/route_estimate.tcl \
+	    RUN_LOG_NAME_STEM=route_$(ESTIMATE_STAGE) ESTIMATE_STAGE=$(ESTIMATE_STAGE) \
+	    > $(ESTIMATE)/route_$(ESTIMATE_STAGE).out 2>&1 || { tail -5 $(ESTIMATE)/route_$(ESTIMATE_STAGE).out; exit 1; }; \
+	  grep -e 'GRT-9038' -e '^Total  ' -e 'GRT-9011' -e 'GRT-0018' $(ESTIMATE)/route_$(ESTIMATE_STAGE).out;; esac
+	@if [ -n "$(ESTIMATE_MAP)" ]; then \
+	  LAYOUT_LEFS="$(ESTIMATE_LEFS)" LAYOUT_DEF=$(NSQ_BUILD)/3_place.def MAP_CSV=$(ESTIMATE)/congestion_map.csv \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \
+	    taskset -c $(CPUS) openroad -gui -no_init -threads $(THREADS) -exit scripts/congestion_map.tcl \
+	    > $(ESTIMATE)/congestion_map.log 2>&1 || { tail -5 $(ESTIMATE)/congestion_map.log; exit 1; }; \
+	  python3 scripts/congestion_regions.py --def $(NSQ_BUILD)/3_place.def --map $(ESTIMATE)/congestion_map.csv; \
+	fi
+
 # every mode's constraints on the placed design
 early: $(NSQ_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
