@@ -653,7 +653,8 @@ D16K_RESULTS = $(abspath $(D16K))/flow/results/ihp-sg13g2/nandseq/eco
 D16K_BANK = RM_IHPSG13_1P_1024x32_c2_bm_bist
 D16K_TESTS ?=
 D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
-  FLOW_CONFIG=flow/config_16k.mk FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl" \
+  FLOW_CONFIG=flow/config_16k.mk FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl \
+  flow/cts_post_16k.tcl" \
   SIGNOFF_CONFIG=signoff/nandseq_16k.toml SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB_DIR)/$(D16K_BANK)_slow_1p08V_125C.lib" \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_16k.bsd FLOORPLAN_LIMITS=signoff/nandseq_16k.limits.toml \
   FLOORPLAN_BAD=tests/cases/floorplan_bad_16k.mk:banks.30.um.from.the.side.edges

@@ -19,3 +19,7 @@ export EAST_BAND_UNITS = u_core.u_ch1.u_io.*
 
 # spare groups as release 1.0's, with the pad-side points of the blocks dropped
 export PRE_RESIZE_TCL = $(NSQ_ROOT)/flow/spare_cells_16k.tcl
+
+# the banks clocked one tree stage early, then release 1.0's steps after the tree
+export POST_CTS_TCL = $(NSQ_ROOT)/flow/cts_post_16k.tcl
+export EARLY_CLOCK_MACROS = u_core.u_ch?.u_buf.u_bank?.u_mem
