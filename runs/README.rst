@@ -449,6 +449,33 @@ folder.
      - -
      - -
      - -
+   * - 16 KB derivative, scratch netlist, first floorplan (`floorplan 16k`_)
+     - bc1e805
+     - global route
+     - +0.253 after the tree, est. (1024x32 read)
+     - -
+     - -
+     - 1
+     - -
+     - -
+   * - 16 KB derivative, scratch netlist, gap mouths kept clear (`floorplan 16k`_)
+     - 8c5d590
+     - detailed route
+     - +0.283 at the global route, est. (1024x32 read)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - 16 KB derivative, its own netlist, early bank clocks (`floorplan 16k`_)
+     - 3245888
+     - detailed route
+     - -4.07 (tdo); +0.336 clk, extracted with nominal rules
+     - -
+     - +0.052 fast
+     - 0
+     - 0
+     - 37,548 cells, utilization 0.543
 
 Records
 -------
@@ -479,6 +506,7 @@ Records
 .. _bench by period: bench_period.rst
 .. _grade 125: grade125.rst
 .. _dq capture: dq_capture.rst
+.. _floorplan 16k: floorplan_16k.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -517,3 +545,5 @@ Records
   both loads, own checks and SRAM timing
 * `dq capture`_: the mode 3 DQ capture measured on the views of release 1.0, revision 2 and the
   grade, the board driver behind the setup side, and the failing case
+* `floorplan 16k`_: the 16 KB derivative's floorplan, its corridor, channels and congestion, the
+  bank reads before and after the early bank clocks, and its first routed database
