@@ -449,6 +449,24 @@ folder.
      - -
      - -
      - -
+   * - DQ capture in modes 3 and 0 (`dq capture`_)
+     - 9266d26
+     - hand-off views of all three databases, both drivers, the host's mode 0 word
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 125 MHz grade, the kit's extra DRC rules (`grade 125`_)
+     - 96b9fa3
+     - drc only, extra rules with the main rules and density, 3,354 s
+     - -
+     - -
+     - -
+     - -
+     - 0 markers in each of six parts of the maximal rule set
+     - -
    * - routed timer of the 16 KB derivative's flow on the 125 MHz grade's layout (`flow timer`_)
      - 8d2086f
      - ECO stage's timing, router's extraction at 1.00 and at 1.10 of the rules' capacitance

@@ -174,6 +174,27 @@ The other runs on the grade, each at 8.0 ns:
   the pad order equals the specification's table, which is release 1.0's, and both failing cases
   fail.
 
+Extra DRC rules
+---------------
+
+The kit's extra rules ran once on the GDS that ``make g125-gds`` builds, the one that release
+1.3's run signed off (its GDS equals the working build's), as revision 2's did: the grade's
+configuration with ``extra_rules = true`` (``signoff/nandseq_125_extra.toml``), ``--only drc``
+and a folder of its own, ``taskset -c 11-14 signoff run signoff/nandseq_125_extra.toml --only drc
+--out build/so/g125_extra``, with the main rules and density beside them. It took 3,354 s, two
+of the four CPUs shared with a testbench build for part of the time::
+
+   PASS  drc          3 of 3 items passed, 3354 s
+        note: not counted: 1212 markers inside black boxes, where a bond pad meets its I/O cell
+        (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   extra0.log ... extra5.log: Number of DRC errors for maximum rule set: 0
+
+Every part of the maximal rule set gave 0 markers, so no rule needed a fix and the grade's flow
+and GDS are unchanged. The six parts took 539 to 3,041 s each. As in every other DRC run, the
+kit's I/O cells, bond pads and SRAMs are black boxes. ``make signoff`` does not run the extra
+rules on the grade: they add about an hour on four CPUs, and the grade's GDS from a clean checkout
+has equalled the GDS checked here (``scripts/gds_compare.py`` in release 1.3's run).
+
 Not run or not passed
 ---------------------
 

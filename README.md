@@ -35,6 +35,36 @@ pad ring, which needs more room than 52% utilization would. Later RTL changes na
 or test that called for them: the `tdo` pad (sg13g2_IOPadTriOut30mA) and two assertions for
 multicycle paths.
 
+## Release 1.3.1
+
+Release 1.3.1 is the commit that carries this section. It changes no layout, so the figures of
+release 1.3's run stand for every configuration, and two checks join them.
+
+The kit's extra DRC rules ran on the grade's GDS, the one that release 1.3 signed off, with
+`signoff/nandseq_125_extra.toml` (the grade's configuration with `extra_rules = true`), `--only
+drc` and a folder of its own. It passed with 0 markers in each of the six parts of the maximal
+rule set, in 3,354 s (runs/grade125.rst, section Extra DRC rules). `make signoff` does not run the
+extra rules on the grade, because they add about an hour on four CPUs and the grade's GDS from a
+clean checkout has equalled the one checked. They run on every new mask set in that mask set's
+own configuration.
+
+`make dq-capture` now judges mode 0 beside mode 3, with the TIMING0 reset value of each
+database's RTL, and `make signoff` runs it on all three databases (runs/dq_capture.rst, rows from
+the runs on commit 9266d26 with the change). The reset values of release 1.0 and revision 2
+capture at cycle 6 and keep +0.041 ns of setup at 8.695 ns only with the flash driving DQ as the
+kit's 16 mA pad, and miss by 2.828 ns with the constraints' board driver. The interface
+specification therefore has the host write TIMING0 = 0x00076766 (RE# low 7 cycles, capture at
+cycle 7) before its first read on those parts, which keeps +8.736 ns, or +5.867 ns with the board
+driver. The grade's reset value captures at cycle 7 and keeps +4.067 ns at 8.0 ns and +8.932 ns at
+8.695 ns, so its words do not change. Hold is +2.584 ns or more in mode 0 on every database. A
+capture one edge early fails mode 0 (`make dq-capture-case`). The specification now states the
+measured round trip with setup, 12.13 ns on release 1.0 and revision 2 and 11.93 ns on the grade,
+beside the rule's 9.1 ns, and the words that a host at another period must use. The rule's words
+and the testbench stay as they are.
+
+The electrical `tool:` row was tried again on revision 2 with `--only electrical` and gave the
+same 33 pins at 10.42 pF. No clean-checkout `make signoff` ran for this release.
+
 ## Release 1.3
 
 Release 1.3 is the commit that carries this section. It adds the 125 MHz speed grade. Its
@@ -241,7 +271,7 @@ flat.
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
 | `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
 | `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, with nothing loaded at the first reset, with the probes on the mode 3 words, and without `+period_ns`, each of which must fail |
-| `make dq-capture` | after `make handoff`: the mode 3 DQ capture's hold and setup sides at each corner, every term timed on the hand-off views; `DQ_VIEWS=` and `DQ_NAME=` for another database's views, `DQ_PERIOD=` for another clock period, `DQ_DRIVER=constraints` for the constraints' board driver; `make dq-capture-case` must fail on a late capture clock |
+| `make dq-capture` | after `make handoff`: the DQ capture's hold and setup sides in mode 3 and mode 0 at each corner, every term timed on the hand-off views, with a verdict for each mode; `DQ_VIEWS=` and `DQ_NAME=` for another database's views, `DQ_RTL=` for its RTL, whose TIMING0 reset value sets mode 0's edges, `DQ_TIMING0=` for a host's word instead, `DQ_PERIOD=` for another clock period, `DQ_DRIVER=constraints` for the constraints' board driver; `make dq-capture-case` must fail on a late capture clock and on a mode 0 capture one edge early |
 | `make g125-src`, `g125-synth`, `g125-place`, ..., `g125-gds`, `g125-picture`, `g125-handoff`, `g125-check-handoff` | the 125 MHz grade: its sources under build/nandseq_125/src, and each stage of release 1.0's flow on them with flow/config_125.mk and the constraints at 8.0 ns, in build/nandseq_125; doc/images/routed_125.png is a copy of its picture |
 | `make g125-checks`, `g125-check`, `g125-banks`, `g125-bench4`, `g125-defects`, `g125-bsdl` | the grade's own checks on its final database, its floorplan check with the capture strips, each SRAM's read and input timing, its twelve four-state runs, its MBIST defect runs on both netlists, and revision 2's BSDL against its RTL |
 | `make d16k-place`, `d16k-grt`, `d16k-route`, `d16k-check`, `d16k-estimate` | the 16 KB derivative's stages with flow/config_16k.mk in build/nandseq_16k, its floorplan check with its own inset range and failing case, and `ESTIMATE_STAGE=` a stage's bank reads and inputs, worst paths and global route (`ESTIMATE_MAP=1` adds the congestion of the corridor and bank channels; `make estimate` does the same for release 1.0), see runs/floorplan_16k.rst |
