@@ -528,30 +528,31 @@ check-period:
 	  grep -h -e 'short turnaround no longer' -e 'capture probe equals' $(PERIOD_CASES)/probe_words/bench/interleave.log \
 	  | sed 's/^/  /'; echo "PASS case probe_words: seen to fail"
 
-# The sign-off of all three configurations: signoff-releases for release 1.0 and revision 2,
-# signoff-g125 for the 125 MHz grade, each running whatever a verdict, and any failure fails the
-# target. With G125_CPUS set, the grade runs beside the releases on those CPUs, with its output in
-# build/signoff_g125.log.
+# The sign-off of all four configurations: signoff-releases for release 1.0 and revision 2,
+# signoff-g125 for the 125 MHz grade and signoff-d16k for the 16 KB derivative, each running
+# whatever a verdict, and any failure fails the target. With G125_CPUS or D16K_CPUS set, the grade
+# or the derivative runs beside the releases on those CPUs, with its output in
+# build/signoff_g125.log or build/signoff_d16k.log.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 G125_CPUS ?=
+D16K_CPUS ?=
 .PHONY: signoff-releases signoff-g125
 signoff:
-	@if [ -n "$(G125_CPUS)" ]; then \
-	  mkdir -p build; \
+	@mkdir -p build; grade=; derivative=; \
+	if [ -n "$(G125_CPUS)" ]; then \
 	  $(MAKE) --no-print-directory signoff-g125 CPUS=$(G125_CPUS) CHECK_CPUS=$(G125_CPUS) > build/signoff_g125.log 2>&1 & grade=$$!; \
-	  $(MAKE) --no-print-directory signoff-releases; verdict=$$?; \
-	  wait $$grade || verdict=1; cat build/signoff_g125.log; \
-	else \
-	  $(MAKE) --no-print-directory signoff-releases; verdict=$$?; \
-	  $(MAKE) --no-print-directory signoff-g125 || verdict=1; \
-	fi; exit $$verdict
+	fi; \
+	if [ -n "$(D16K_CPUS)" ]; then \
+	  $(MAKE) --no-print-directory signoff-d16k CPUS=$(D16K_CPUS) CHECK_CPUS=$(D16K_CPUS) > build/signoff_d16k.log 2>&1 & derivative=$$!; \
+	fi; \
+	$(MAKE) --no-print-directory signoff-releases; verdict=$$?; \
+	if [ -z "$$grade" ]; then $(MAKE) --no-print-directory signoff-g125 || verdict=1; fi; \
+	if [ -z "$$derivative" ]; then $(MAKE) --no-print-directory signoff-d16k || verdict=1; fi; \
+	if [ -n "$$grade" ]; then wait $$grade || verdict=1; cat build/signoff_g125.log; fi; \
+	if [ -n "$$derivative" ]; then wait $$derivative || verdict=1; cat build/signoff_d16k.log; fi; \
+	exit $$verdict
 
-# the sign-off command on release 1.0 and revision 2, then the project's own checks on both final
-# databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the
-# testbench at 8.0 ns, the spare check's hole case and revision 2's spare case, the BSDL of both
-# revisions, revision 2's hand-off views with the rewired registers' timing, and the DQ capture on
-# revision 2's and release 1.0's views
 signoff-releases: gds rev2-gds rev2-src rev2-synth
 	taskset -c $(CPUS) signoff run signoff/nandseq.toml $(SIGNOFF_ARGS); verdict=$$?; \
 	taskset -c $(CPUS) signoff run signoff/nandseq_rev2.toml $(SIGNOFF_ARGS) || verdict=1; \
@@ -643,25 +644,26 @@ signoff-g125: g125-gds
 	exit $$verdict
 
 # each SRAM's read side, input side and clock against its capture registers, at the slow and fast
-# corners on the grade's hand-off views; with the clock cut to 7.3 ns the reads must fail
-G125_BANKS = $(abspath $(G125))/banks
-G125_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config_125.mk WORK_HOME=$(abspath $(G125))/flow NUM_CORES=$(THREADS) \
-  FLOW_VARIANT=eco HANDOFF_DIR=$(abspath $(G125))/handoff_eco LOG_DIR=$(G125_BANKS)
-bank_timing = $(G125_FLOW) run CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/scripts/bank_timing.tcl RUN_LOG_NAME_STEM=$(2) \
-  > $(G125_BANKS)/$(2).log 2>&1
-.PHONY: g125-banks
-g125-banks:
-	mkdir -p $(G125_BANKS)
+# corners on a new layout's hand-off views (make g125-banks, d16k-banks); with the clock cut to
+# 7.3 ns the reads must fail
+BANKS = $(NSQ_BUILD)/banks
+BANKS_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(NSQ_BUILD)/flow NUM_CORES=$(THREADS) \
+  FLOW_VARIANT=eco HANDOFF_DIR=$(NSQ_BUILD)/handoff_eco LOG_DIR=$(BANKS)
+bank_timing = $(BANKS_FLOW) run CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/scripts/bank_timing.tcl RUN_LOG_NAME_STEM=$(2) \
+  > $(BANKS)/$(2).log 2>&1
+.PHONY: banks
+banks:
+	mkdir -p $(BANKS)
 	@verdict=0; for corner in slow fast; do \
 	  $(call bank_timing,$$corner,run_$$corner) || verdict=1; \
-	  grep -e '^bank' -e '^PASS' -e '^FAIL' $(G125_BANKS)/run_$$corner.log || { tail -5 $(G125_BANKS)/run_$$corner.log; verdict=1; }; \
+	  grep -e '^bank' -e '^PASS' -e '^FAIL' $(BANKS)/run_$$corner.log || { tail -5 $(BANKS)/run_$$corner.log; verdict=1; }; \
 	done; exit $$verdict
 	@BANK_SDC=$(CURDIR)/tests/cases/bank_timing_short.sdc $(call bank_timing,slow,case_short) \
-	  && { grep '^bank' $(G125_BANKS)/case_short.log; echo "FAIL case bank_short: the check passed"; exit 1; }; \
-	  grep -q 'FAIL bank timing: .*bank.\.u_mem misses at slow' $(G125_BANKS)/case_short.log \
-	  || { tail -5 $(G125_BANKS)/case_short.log; echo "FAIL case bank_short: the check failed for another reason"; exit 1; }; \
-	  grep '^bank' $(G125_BANKS)/case_short.log | grep -o 'sram=[^ ]* read_setup=[^ ]*' | head -3 | sed 's/^/  /'; \
+	  && { grep '^bank' $(BANKS)/case_short.log; echo "FAIL case bank_short: the check passed"; exit 1; }; \
+	  grep -q 'FAIL bank timing: .*bank.\.u_mem misses at slow' $(BANKS)/case_short.log \
+	  || { tail -5 $(BANKS)/case_short.log; echo "FAIL case bank_short: the check failed for another reason"; exit 1; }; \
+	  grep '^bank' $(BANKS)/case_short.log | grep -o 'sram=[^ ]* read_setup=[^ ]*' | head -3 | sed 's/^/  /'; \
 	  echo "PASS case bank_short: seen to fail"
 
 # revision 2's BSDL description against the grade's RTL, which keeps revision 2's IDCODE
@@ -679,12 +681,15 @@ D16K_PATCHES = $(REV2_PATCHES) $(wildcard buffer16k/b16k_*.patch)
 D16K_RTL_FILES = $(patsubst rtl/%,$(D16K_SRC)/rtl/%,$(RTL_FILES))
 D16K_RESULTS = $(abspath $(D16K))/flow/results/ihp-sg13g2/nandseq/eco
 D16K_BANK = RM_IHPSG13_1P_1024x32_c2_bm_bist
+SRAM_DIR_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 D16K_TESTS ?=
 D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
   FLOW_CONFIG=flow/config_16k.mk FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl \
   flow/cts_post_16k.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
   SIGNOFF_CONFIG=signoff/nandseq_16k.toml SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB_DIR)/$(D16K_BANK)_slow_1p08V_125C.lib" \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_16k.bsd FLOORPLAN_LIMITS=signoff/nandseq_16k.limits.toml \
+  CHECK_SRAMS="RM_IHPSG13_1P_256x32_c2_bm_bist $(D16K_BANK)" \
+  CHECK_LEFS="$(filter-out %/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(CHECK_LEFS)) $(SRAM_DIR_LEF)/$(D16K_BANK).lef" \
   FLOORPLAN_BAD=tests/cases/floorplan_bad_16k.mk:banks.30.um.from.the.side.edges
 
 .PHONY: d16k-src
@@ -734,6 +739,37 @@ d16k-bsdl-netlist: d16k-bsdl
 	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4-defects SIM4_SRC=$(D16K_SRC) \
 	  SIM4_NETLIST=$(D16K_RESULTS)/6_final.v SIM4_BUILD=build/defects/d16k_bsdl DEFECT_RUNS="reset_tap bscan" \
 	  KIT_MODELS="$(D16K_KIT_MODELS)"
+
+# The derivative's sign-off: the command at the MBIST load and again for power and IR at the
+# workload's, then its own checks on its database and netlists, its floorplan check, its four-state
+# and MBIST defect runs with the 9-bit counter case, its BSDL on the RTL and the final netlist, the
+# status-poll loop bound at 8.695 ns, its hand-off views and their check, each SRAM's timing, and
+# the DQ capture in both modes
+D16K_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist $(D16K_BANK)
+D16K_CHECK_VARS = CHECK_RESULTS=$(D16K_RESULTS) CHECK_DB=$(D16K_RESULTS)/6_final.odb \
+  CHECK_SYNTH=$(abspath $(D16K))/synth/nandseq.v CHECK_BUILD=build/checks/d16k CHECK_SRAMS="$(D16K_SRAMS)" \
+  CHECK_STITCH_LOG=$(abspath $(D16K))/flow/logs/ihp-sg13g2/nandseq/base/3_3_place_gp.log
+.PHONY: d16k-checks d16k-poll signoff-d16k
+d16k-checks: d16k-src
+	$(MAKE) -k --no-print-directory checks $(D16K_CHECK_VARS) CHECK_CPUS=$(CPUS)
+
+d16k-poll: d16k-src
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk poll-bound POLL_SRC=$(D16K_SRC) \
+	  POLL_BUILD=build/poll/d16k POLL_PERIOD=8.695 KIT_MODELS="$(D16K_KIT_MODELS)"
+
+signoff-d16k: d16k-gds
+	taskset -c $(CPUS) signoff run signoff/nandseq_16k.toml $(SIGNOFF_ARGS); verdict=$$?; \
+	taskset -c $(CPUS) signoff run signoff/nandseq_16k.toml --only power,ir $(G125_WORKLOAD) \
+	  --out build/signoff/nandseq_16k_workload || verdict=1; \
+	$(MAKE) -k --no-print-directory d16k-checks || verdict=1; \
+	$(MAKE) --no-print-directory d16k-check || verdict=1; \
+	$(MAKE) --no-print-directory d16k-bench4 d16k-defects d16k-defect-case d16k-bsdl d16k-bsdl-netlist || verdict=1; \
+	$(MAKE) --no-print-directory d16k-poll || verdict=1; \
+	$(MAKE) --no-print-directory d16k-handoff d16k-check-handoff || verdict=1; \
+	$(MAKE) --no-print-directory d16k-banks || verdict=1; \
+	$(MAKE) --no-print-directory d16k-dq-capture DQ_VIEWS=$(D16K)/handoff_eco DQ_NAME=d16k DQ_RTL=$(D16K_SRC)/rtl \
+	  || verdict=1; \
+	exit $$verdict
 
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them, and
 # a speed grade's too (FLOORPLAN_BAD: settings:the expected FAIL line as a pattern without spaces)

@@ -1,9 +1,9 @@
 # continuous integration: each step is judged on its own by scripts/ci.sh, in this order
 CI_STEPS = ci-function ci-rev2 check-rb-steps check-timing-rule place check layout-check equiv equiv-bad ci-early \
-  ci-g125 g125-place g125-check ci-g125-early
+  ci-g125 g125-place g125-check ci-g125-early ci-d16k d16k-place d16k-check ci-d16k-early
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-rev2 ci-early ci-g125 ci-g125-early
+.PHONY: ci ci-function ci-rev2 ci-early ci-g125 ci-g125-early ci-d16k ci-d16k-early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -26,3 +26,11 @@ ci-g125: g125-src
 
 ci-g125-early: g125-place
 	signoff run signoff/nandseq_125.toml --early build/nandseq_125/3_place.def --out build/ci/g125_early -j $(CI_CORES)
+
+# the 16 KB derivative: lock, design description and testbench on its patched copy, and every
+# mode's constraints on its placed design
+ci-d16k: d16k-src
+	signoff run signoff/nandseq_16k.toml --only lock,design,bench --out build/ci/d16k -j $(CI_CORES)
+
+ci-d16k-early: d16k-place
+	signoff run signoff/nandseq_16k.toml --early build/nandseq_16k/3_place.def --out build/ci/d16k_early -j $(CI_CORES)

@@ -370,7 +370,7 @@ and IDCODE, so a host tells it apart by the reset value of TIMING0, read before 
 to TIMING0.
 
 Before its first read from a flash (READ ID, READ PARAMETER PAGE or GET FEATURES), a host of
-release 1.0 or revision 2 writes TIMING0 = 0x00076766 on each channel, that is RE# low for 7
+release 1.0, revision 2 or the 16 KB derivative writes TIMING0 = 0x00076766 on each channel, that is RE# low for 7
 cycles and capture at cycle 7, with the other fields as reset. The reset value captures at cycle
 6, which keeps 0.04 ns of DQ setup at the slow corner only with a flash that drives DQ as hard as
 a 16 mA pad. The word 0x00076766 keeps 5.8 ns or more with any driver that the specification

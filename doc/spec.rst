@@ -1434,6 +1434,25 @@ wire and skew, 0.25 ns less than the speed grade's 512x32 reads at 8.0 ns, and t
 registers therefore sit in a strip at each macro's pins, as in the speed grade. A second read
 cycle would change the bank arbitration and is not used.
 
+The floorplan keeps the data flow of release 1.0: host west, channel 0 north, channel 1 east and
+test south. Each channel's banks form a 2 x 2 block of 873.6 x 752.9 um, two rows 80 um apart and
+two columns 40 um apart. Channel 0's block is R0 with its pins facing south, 30 um below the north
+pad edge and 80 um from the west edge. Channel 1's block is R270 with its pins facing west, 30 um
+inside the east pad edge and 80 um above the south edge. The blocks' near corners are 212.2 x
+210.5 um apart, where release 1.0's insets of 100 um would leave about 143 x 141 um for the clock
+trunk and every path between the south-west and the north-east. The west and south pad bands
+stay as built. The north and east bands lie beside the blocks and hold the boundary cells and
+flash I/O registers of their channel, and the 10 um between each block and its pads holds no
+cell. Both sequencers and the microcode SRAMs sit in the north-east square. Every SRAM's capture
+registers are held in a strip at its pins, and the banks take their clock one tree stage before
+their capture registers, paid from the bank inputs' margin. The floorplan check holds the
+derivative to 20 to 45 um from the pad edges and 70 to 100 um from the side edges and to a
+corridor of at least 200 um. Each spare group carries a second scan flop in the row beside it,
+since the blocks leave fewer places for groups than release 1.0's floorplan.
+
+The derivative keeps revision 2's reset values of TIMING0 to TIMING2, so a host writes TIMING0 =
+0x00076766 before its first read, as on release 1.0 and revision 2 (DQ capture point).
+
 Synthesis of the derivative (``make d16k-synth``) gives 37,548 instances with 7,762 registers,
 against 34,001 and 7,189 for revision 2 by the same synthesis (``make rev2-synth``). Without pads,
 SRAMs, buffers and tie cells the counts are 35,318 and 32,039. The size check of the derivative's

@@ -17,7 +17,8 @@ export CAPTURE_DEPTH = 30
 export NORTH_BAND_UNITS = u_core.u_ch0.u_io.*
 export EAST_BAND_UNITS = u_core.u_ch1.u_io.*
 
-# spare groups as release 1.0's, with the pad-side points of the blocks dropped
+# spare groups as release 1.0's, with the pad-side points of the blocks dropped and a second flop
+# in each group, since the blocks leave fewer points: one flop gave 1.53% of the cell area
 export PRE_RESIZE_TCL = $(NSQ_ROOT)/flow/spare_cells_16k.tcl
 
 # the banks clocked one tree stage early, then release 1.0's steps after the tree

@@ -105,7 +105,9 @@ foreach point $points {
   }
 }
 
-# each group: the gates and a scan flop in one row, and two tie cells so that no tie drives more than 8
+# each group: the gates and a scan flop in one row, and two tie cells so that no tie drives more
+# than 8; then a second scan flop with its own tie in the row above or below, which keeps the spare area at
+# 2% where the blocks leave fewer groups (one flop a group gave 1.53%), and needs no wider row
 set members {
   nand2 sg13g2_nand2_2 {A B}
   nor2 sg13g2_nor2_2 {A B}
@@ -171,6 +173,54 @@ foreach {role master_name inputs} $members {
   incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
 }
 
+# a part of a group: its ties first, then its cells, each input on a tie of at most 7 pins
+proc place_part {prefix first_tie tie_count part cursor row_y orient region} {
+  set block [ord::get_db_block]
+  set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+  set nets {}
+  set cells {}
+  for {set tie 0} {$tie < $tie_count} {incr tie} {
+    set number [expr {$first_tie + $tie}]
+    set cell [odb::dbInst_create $block $tie_master ${prefix}tie$number]
+    set net [odb::dbNet_create $block ${prefix}low$number]
+    [$cell findITerm L_LO] connect $net
+    lappend nets $net
+    lappend cells $cell
+  }
+  set pins 0
+  foreach {role master_name inputs} $part {
+    set master [[ord::get_db] findMaster $master_name]
+    set cell [odb::dbInst_create $block $master $prefix$role]
+    foreach pin $inputs {
+      [$cell findITerm $pin] connect [lindex $nets [expr {$pins / 7}]]
+      incr pins
+    }
+    lappend cells $cell
+  }
+  foreach cell $cells {
+    $cell setOrient $orient
+    $cell setLocation $cursor $row_y
+    $cell setPlacementStatus FIRM
+    incr cursor [[$cell getMaster] getWidth]
+    if {$region ne "NULL"} {
+      $region addInst $cell
+    }
+  }
+}
+
+proc part_width {part tie_count} {
+  set width [expr {$tie_count * [[[ord::get_db] findMaster sg13g2_tielo] getWidth]}]
+  foreach {role master_name inputs} $part {
+    incr width [[[ord::get_db] findMaster $master_name] getWidth]
+  }
+  return $width
+}
+
+set second {flop2 sg13g2_sdfrbpq_1 {D SCD SCE CLK RESET_B}}
+set group_width [part_width $members 2]
+set second_width [part_width $second 1]
+set row_height [expr {[[[ord::get_db] findMaster sg13g2_tielo] getHeight] / double($dbu)}]
+
 set index 0
 set area 0.0
 foreach group $groups {
@@ -182,39 +232,19 @@ foreach group $groups {
   }
   set prefix spare_${index}_
   set region [band_region $x $y]
-  set group_cells {}
-  set ties {}
-  foreach tie {0 1} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${prefix}tie$tie]
-    set net [odb::dbNet_create $block ${prefix}low$tie]
-    [$cell findITerm L_LO] connect $net
-    lappend ties $cell $net
-  }
-  set pins 0
-  foreach tie [list [lindex $ties 0] [lindex $ties 2]] {
-    $tie setOrient $orient
-    $tie setLocation $cursor $row_y
-    $tie setPlacementStatus FIRM
-    lappend group_cells $tie
-    incr cursor [[$tie getMaster] getWidth]
-  }
-  foreach {role master_name inputs} $members {
-    set master [[ord::get_db] findMaster $master_name]
-    set cell [odb::dbInst_create $block $master $prefix$role]
-    foreach pin $inputs {
-      [$cell findITerm $pin] connect [lindex $ties [expr {$pins < 7 ? 1 : 3}]]
-      incr pins
+  place_part $prefix 0 2 $members $cursor $row_y $orient $region
+  set placed 0
+  foreach step {1 -1} {
+    set next [expr {$row_y / double($dbu) + $step * $row_height}]
+    lassign [group_row $x $next $second_width] second_x second_y second_orient
+    if {$second_x ne "" && abs($second_y / double($dbu) - $next) < 0.01} {
+      place_part $prefix 2 1 $second $second_x $second_y $second_orient $region
+      set placed 1
+      break
     }
-    $cell setOrient $orient
-    $cell setLocation $cursor $row_y
-    $cell setPlacementStatus FIRM
-    lappend group_cells $cell
-    incr cursor [$master getWidth]
   }
-  if {$region ne "NULL"} {
-    foreach cell $group_cells {
-      $region addInst $cell
-    }
+  if {!$placed} {
+    utl::warn FLW 952 [format "second flop of spare group at (%.0f, %.0f) um finds no row beside" $x $y]
   }
   incr index
 }
