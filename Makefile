@@ -50,7 +50,8 @@ CTS_INPUTS = $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(STAMPS)/cts
 ROUTE_INPUTS = $(STAMPS)/grt flow/decap.tcl
 FINISH_INPUTS = $(STAMPS)/route
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_INPUTS = $(STAMPS)/route $(sort flow/eco.tcl $(ECO_SCRIPT))
 ECO_RESULTS = $(NSQ_BUILD)/flow/results/ihp-sg13g2/nandseq/eco
 
 # revision 2: patched sources, synthesis, and the ECO variant of the flow
@@ -133,7 +134,7 @@ $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $(ECO_INPUTS)
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 	$(FLOW) run CORNERS=slow ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_report
 
@@ -684,7 +685,7 @@ D16K_BANK = RM_IHPSG13_1P_1024x32_c2_bm_bist
 SRAM_DIR_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 D16K_TESTS ?=
 D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
-  FLOW_CONFIG=flow/config_16k.mk FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl \
+  FLOW_CONFIG=flow/config_16k.mk ECO_SCRIPT=flow/eco_16k.tcl FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl \
   flow/cts_post_16k.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
   SIGNOFF_CONFIG=signoff/nandseq_16k.toml SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB_DIR)/$(D16K_BANK)_slow_1p08V_125C.lib" \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_16k.bsd FLOORPLAN_LIMITS=signoff/nandseq_16k.limits.toml \
