@@ -627,3 +627,58 @@ SRAM Liberty files.
      - ``make dq-capture`` in ``make signoff`` on all three databases (both modes), with the
        host's word as ``DQ_TIMING0``; ``make dq-capture-case``, where a capture one edge early
        fails mode 0
+
+16 KB derivative
+----------------
+
+The 16 KB derivative was reviewed the same way, from its plan, the specification, the RTL of the
+buffer, queue and MBIST, the fixed testbench, the macro placement and region scripts, the
+floorplan check and the SRAM views. The fixes are in the plan and the specification's section on
+the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The testbench's sizes are fixed at two open 512-byte requests, 8-slot rings and a 4 KB read
+       ring, and its interleave case answers program data 60 us late and requires a pause. A
+       correct derivative with four open requests needs no pause at 60 us, so the case fails. The
+       plan's 71 us of hidden latency is about 66 us once each packet's 5 us on the link counts.
+     - medium
+     - The derivative's testbench patch takes its sizes from the BUFFER register and the
+       specification, and the late host runs at 60 us (full rate) and 100 us (a pause, no data
+       lost). The specification gives 66 us.
+     - the late_host run and the interleave step on the derivative and on revision 2 with the
+       same patched testbench (``make d16k-bench d16k-bench-rev2``), and the sign-off's bench
+   * - D2
+     - With sixteen read slots a 5-bit completion mark wraps: a read that closes all sixteen slots
+       before the first is announced, while the host holds the transmit side, releases its
+       completion after one READ_DATA.
+     - high
+     - Marks and the closed and announced counts have six bits, and the decoder holds four open
+       requests.
+     - the read_held run, and a copy with a five-bit mark that it must fail
+       (``make d16k-bench-cases``)
+   * - D3
+     - The MBIST defect runs fix 512 words and 5,120 cycles, and a 9-bit counter with address bit 9
+       tied low would pass them while rows 512 to 1023 go untested.
+     - high
+     - 1,024 words and 10,240 cycles, an alias across address bit 9 and a stuck cell above row 511,
+       and a copy with a 9-bit counter that must fail them.
+     - ``make d16k-defects`` on the synthesized and final netlists, ``make d16k-defect-case``
+   * - D4
+     - At release 1.0's insets the blocks' near corners are 143 x 141 um apart, and 30 um from both
+       edges would put the halos into the host transmit and TAP bands. Macros and halos cover
+       1.52 mm2 and 52% utilization needs 3.68 mm2.
+     - medium
+     - 30 um from the pad edges and 80 um from the side edges (212.2 x 210.5 um between the near
+       corners), the west and south bands as built, and the derivative's own inset range in the
+       floorplan check.
+     - ``make d16k-check`` with its failing case, and the congestion at global placement
+       (floorplan record of the derivative)
