@@ -651,6 +651,8 @@ D16K_PATCHES = $(REV2_PATCHES) $(wildcard buffer16k/b16k_*.patch)
 D16K_RTL_FILES = $(patsubst rtl/%,$(D16K_SRC)/rtl/%,$(RTL_FILES))
 D16K_RESULTS = $(abspath $(D16K))/flow/results/ihp-sg13g2/nandseq/eco
 D16K_BANK = RM_IHPSG13_1P_1024x32_c2_bm_bist
+# further sign-off runs; the sign-off takes twelve runs at most, which the design description
+# already holds, so the buffer runs (D16K_BUFFER_RUNS) stand inside interleave, multiplane and errors
 D16K_TESTS ?=
 D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
   FLOW_CONFIG=flow/config_16k.mk SIGNOFF_CONFIG=signoff/nandseq_16k.toml \
@@ -668,6 +670,73 @@ $(D16K_SRC)/design.json: $(D16K_STAMPS)/src
 
 d16k-%: d16k-src
 	@$(MAKE) --no-print-directory $(D16K_VARS) $*
+
+# The derivative's testbench runs outside the sign-off: its twelve runs and the buffer runs, on
+# the derivative's copy (d16k-bench) and, for the late host's figures, on a copy of revision 2
+# with the derivative's testbench patch (d16k-bench-rev2), which reads 0 from BUFFER and keeps
+# revision 2's sizes; the same runs in four states (d16k-bench4)
+D16K_BUFFER_RUNS = rings open_requests late_host read_held
+D16K_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a[6:] for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
+  $(D16K_BUFFER_RUNS)
+D16K_REV2_SRC = $(D16K)/rev2_bench/src
+D16K_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+D16K_MODELS = $(addprefix $(D16K_KIT)/,sg13g2_io/verilog/sg13g2_io.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v sg13g2_sram/verilog/$(D16K_BANK).v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+d16k_bench = taskset -c $(CPUS) $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS="$(D16K_BENCH_RUNS)" \
+  BENCH_JOBS=$(THREADS) BENCH_BUILD=$(2) BENCH_VFLAGS=-I$(1)/tb KIT_MODELS="$(D16K_MODELS)" \
+  BENCH_RTL="$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES))" BENCH_FILES="$(patsubst tb/%,$(1)/tb/%,$(REV2_BENCH_FILES))"
+
+.PHONY: d16k-bench d16k-bench-rev2 d16k-bench4 d16k-defects d16k-defect-case
+d16k-bench: d16k-src
+	$(call d16k_bench,$(D16K_SRC),build/bench/d16k)
+
+d16k-bench-rev2:
+	python3 scripts/rev2_source.py --out $(D16K_REV2_SRC) $(addprefix --patch ,$(REV2_PATCHES) buffer16k/b16k_tb.patch)
+	$(call d16k_bench,$(D16K_REV2_SRC),build/bench/d16k_rev2)
+
+d16k-bench4: d16k-src
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4 SIM4_SRC=$(D16K_SRC) KIT_MODELS="$(D16K_MODELS)" \
+	  BENCH_RUNS="$(D16K_BENCH_RUNS)" SIM4_BUILD=build/bench4/d16k
+
+# MBIST defect runs on the synthesized and final netlists, each from X, a random start and all
+# ones; beside revision 2's four, an alias across address bit 9 and a stuck cell above row 511
+D16K_DEFECT_RUNS = mbist_ucode_stuck mbist_ucode_alias mbist_bank_stuck mbist_bank_alias mbist_bank_alias_bit9 \
+  mbist_bank_stuck_upper
+D16K_DEFECT_NETLISTS ?= synth:$(abspath $(D16K))/synth/nandseq.v final:$(D16K_RESULTS)/6_final.v
+
+d16k-defects: d16k-src
+	rm -rf build/defects/d16k
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -k -j$(DEFECT_JOBS) -f tools/sim.mk bench4-defect-cases \
+	  SIM4_SRC=$(D16K_SRC) KIT_MODELS="$(D16K_MODELS)" DEFECT_RUNS="$(D16K_DEFECT_RUNS)" \
+	  SIM4_BUILD=build/defects/d16k SIM4_NETLISTS="$(D16K_DEFECT_NETLISTS)"
+
+# A copy of the derivative whose March counter keeps 9 bits, with address bit 9 low at every bank
+# (tests/cases/d16k_mbist_9bit.patch), must fail both new defect runs on its RTL, each with the
+# defect's fail bit missing and the March a half as long, and on nothing else.
+D16K_CASE = $(D16K)/mbist_9bit
+D16K_CASE_RUNS = mbist_bank_alias_bit9 mbist_bank_stuck_upper
+d16k-defect-case:
+	@rm -rf $(D16K_CASE); mkdir -p $(D16K_CASE); \
+	python3 scripts/rev2_source.py --out $(D16K_CASE)/src \
+	  $(addprefix --patch ,$(D16K_PATCHES) tests/cases/d16k_mbist_9bit.patch) > $(D16K_CASE)/source.log 2>&1 \
+	  || { cat $(D16K_CASE)/source.log; echo "FAIL case mbist_9bit: no patched copy"; exit 1; }; \
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4-defects SIM4_SRC=$(D16K_CASE)/src \
+	  KIT_MODELS="$(D16K_MODELS)" DEFECT_RUNS="$(D16K_CASE_RUNS)" SIM4_BUILD=$(D16K_CASE) > $(D16K_CASE)/summary.txt 2>&1; \
+	status=$$?; cat $(D16K_CASE)/summary.txt; \
+	[ $$status -ne 0 ] || { echo "FAIL case mbist_9bit: the defect runs passed"; exit 1; }; \
+	for run in $(D16K_CASE_RUNS); do \
+	  log=$(D16K_CASE)/$$run.log; \
+	  grep -q '^BENCH FAIL' $$log \
+	  && grep -q '^ERROR .*: MBIST with .*: status 001, [0-9a-f]* expected' $$log \
+	  && grep -q '^ERROR .*: MBIST with .*: 5120 accesses over 5120 cycles, 10240 over 10240 expected' $$log \
+	  && ! grep '^ERROR' $$log | grep -v -e ': status 001, ' -e ' accesses over ' -e 'never met the defect' \
+	    -e 'done read .* cycles after the request' | grep -q . \
+	  || { echo "FAIL case mbist_9bit: $$run failed for another reason"; exit 1; }; \
+	  grep -h '^ERROR' $$log | sed 's/^/  /'; \
+	done; \
+	echo "PASS case mbist_9bit: seen to fail on the rows above 511"
 
 # floorplan and scan targets on the placed design; the settings in tests/cases must fail them, and
 # a speed grade's too (FLOORPLAN_BAD: settings:the expected FAIL line as a pattern without spaces)
