@@ -684,7 +684,7 @@ D16K_MODELS = $(addprefix $(D16K_KIT)/,sg13g2_io/verilog/sg13g2_io.v sg13g2_stdc
   sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v sg13g2_sram/verilog/$(D16K_BANK).v \
   sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-d16k_bench = taskset -c $(CPUS) $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS="$(D16K_BENCH_RUNS)" \
+d16k_bench = taskset -c $(CPUS) $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS="$(or $(3),$(D16K_BENCH_RUNS))" \
   BENCH_JOBS=$(THREADS) BENCH_BUILD=$(2) BENCH_VFLAGS=-I$(1)/tb KIT_MODELS="$(D16K_MODELS)" \
   BENCH_RTL="$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES))" BENCH_FILES="$(patsubst tb/%,$(1)/tb/%,$(REV2_BENCH_FILES))"
 
@@ -699,6 +699,49 @@ d16k-bench-rev2:
 d16k-bench4: d16k-src
 	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4 SIM4_SRC=$(D16K_SRC) KIT_MODELS="$(D16K_MODELS)" \
 	  BENCH_RUNS="$(D16K_BENCH_RUNS)" SIM4_BUILD=build/bench4/d16k
+
+# Copies of the derivative made by patches of tests/cases on top of its own, against which the
+# buffer runs are judged. In the derivative a READ_DATA is taken ahead of a completion after a
+# completion, so a completion mark that wraps at sixteen segments cannot release the held read's
+# completion early: the copy with completions taken first (d16k_cpl_first.patch) must pass
+# read_held, and with the mark cut to five bits as well (d16k_mark_5bit.patch) must fail it on
+# that completion. Three open data requests (d16k_open_3.patch) must fail open_requests on the
+# count and the late host at 60 us on its pauses, and bank row bit 9 held low
+# (d16k_row9_low.patch) must fail rings on its data.
+D16K_CASES = $(D16K)/bench_cases
+COMMA := ,
+d16k_case_bench = python3 scripts/rev2_source.py --out $(D16K_CASES)/$(1)/src \
+    $(addprefix --patch ,$(D16K_PATCHES) $(foreach case,$(3),tests/cases/d16k_$(case).patch)) > $(D16K_CASES)/$(1).log 2>&1 \
+  || { cat $(D16K_CASES)/$(1).log; exit 1; }; \
+  $(call d16k_bench,$(D16K_CASES)/$(1)/src,$(D16K_CASES)/$(1)/bench,$(2)) >> $(D16K_CASES)/$(1).log 2>&1
+d16k_case = $(call d16k_case_bench,$(1),$(2),$(3)) \
+  && { echo "FAIL case $(1): the bench passed"; exit 1; }; \
+  for run in $(2); do \
+    grep -q '^BENCH FAIL' $(D16K_CASES)/$(1)/bench/$$run.log \
+    || { tail -5 $(D16K_CASES)/$(1).log; echo "FAIL case $(1): $$run passed"; exit 1; }; \
+  done
+d16k_expect = grep -q -e '$(3)' $(D16K_CASES)/$(1)/bench/$(2).log \
+  || { grep -h -m 4 '^ERROR' $(D16K_CASES)/$(1)/bench/$(2).log; echo "FAIL case $(1): $(2) failed for another reason"; exit 1; }; \
+  grep -h -m 1 -e '$(3)' $(D16K_CASES)/$(1)/bench/$(2).log | sed 's/^/  /'
+
+.PHONY: d16k-bench-cases
+d16k-bench-cases: d16k-src
+	rm -rf $(D16K_CASES)
+	mkdir -p $(D16K_CASES)
+	@$(call d16k_case_bench,cpl_first,read_held,cpl_first) \
+	  || { tail -5 $(D16K_CASES)/cpl_first.log; echo "FAIL case cpl_first: the bench failed"; exit 1; }; \
+	  grep -h '^read held' $(D16K_CASES)/cpl_first/bench/read_held.log | sed 's/^/  /'; \
+	  echo "PASS case cpl_first: passes"
+	@$(call d16k_case,mark_5bit,read_held,cpl_first mark_5bit); \
+	  $(call d16k_expect,mark_5bit,read_held,^ERROR .* completes with [0-9]* of 8192 read bytes); \
+	  echo "PASS case mark_5bit: seen to fail"
+	@$(call d16k_case,open_3,open_requests late_host,open_3); \
+	  $(call d16k_expect,open_3,open_requests,^ERROR .* had at most 3 data requests open at once$(COMMA) 4 expected); \
+	  $(call d16k_expect,open_3,late_host,^ERROR .* late host 60 us: [1-9][0-9]* pauses); \
+	  echo "PASS case open_3: seen to fail"
+	@$(call d16k_case,row9_low,rings,row9_low); \
+	  $(call d16k_expect,row9_low,rings,^ERROR .* read byte [0-9]* is [0-9a-f]*$(COMMA) flash holds \|^ERROR .* on the bus is [0-9a-f]*$(COMMA) host sent); \
+	  echo "PASS case row9_low: seen to fail"
 
 # MBIST defect runs on the synthesized and final netlists, each from X, a random start and all
 # ones; beside revision 2's four, an alias across address bit 9 and a stuck cell above row 511
