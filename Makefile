@@ -138,6 +138,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_report
 
+# FILL_ARGS: options of the own fill for a layout that needs them (the 16 KB derivative's)
+FILL_ARGS ?=
 # sealed GDS of the eco variant, TopMetal fill by the kit's script, then our own fill of Metal1 to
 # Metal5, Activ and GatPoly (the kit's Activ fill takes over half an hour on this die, and its
 # metal fill leaves the core below the local density), then the kit's density rules
@@ -152,7 +154,7 @@ $(NSQ_BUILD)/gds/topmetal_fill.gds: $(ECO_RESULTS)/6_final.gds
 	taskset -c $(CPUS) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $< \
 	  > $(NSQ_BUILD)/gds/topmetal_fill.log 2>&1
 $(NSQ_BUILD)/nandseq.gds: $(NSQ_BUILD)/gds/topmetal_fill.gds scripts/fill_chip.py
-	taskset -c $(CPUS) python3 scripts/fill_chip.py --input $< --output $@ > $(NSQ_BUILD)/gds/fill_chip.log 2>&1 \
+	taskset -c $(CPUS) python3 scripts/fill_chip.py --input $< --output $@ $(FILL_ARGS) > $(NSQ_BUILD)/gds/fill_chip.log 2>&1 \
 	  || (tail -5 $(NSQ_BUILD)/gds/fill_chip.log; exit 1)
 	cat $(NSQ_BUILD)/gds/fill_chip.log
 
@@ -688,7 +690,8 @@ SRAM_DIR_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 # already holds, so the buffer runs (D16K_BUFFER_RUNS) stand inside interleave, multiplane and errors
 D16K_TESTS ?=
 D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
-  FLOW_CONFIG=flow/config_16k.mk ECO_SCRIPT=flow/eco_16k.tcl FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl \
+  FLOW_CONFIG=flow/config_16k.mk ECO_SCRIPT=flow/eco_16k.tcl FILL_ARGS="--poly-rows --metal5-over-macros" \
+  FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/spare_cells_16k.tcl \
   flow/cts_post_16k.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
   SIGNOFF_CONFIG=signoff/nandseq_16k.toml SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB_DIR)/$(D16K_BANK)_slow_1p08V_125C.lib" \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_16k.bsd FLOORPLAN_LIMITS=signoff/nandseq_16k.limits.toml \

@@ -29,6 +29,10 @@ def parse():
     parser.add_argument("--top", default="nandseq")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--outline-space", type=float, default=1.5)
+    parser.add_argument("--poly-rows", action="store_true",
+                        help="a row of GatPoly bars between rows of Activ squares, for a die whose macros hold little GatPoly")
+    parser.add_argument("--metal5-over-macros", action="store_true",
+                        help="Metal5 fill over the SRAMs, which draw no Metal5")
     return parser.parse_args()
 
 
@@ -78,13 +82,23 @@ def main():
     free = inside - outlines.sized(space)
 
     # Activ squares of 3.4 um at a 5 um pitch; GatPoly bars of 5 x 1.4 um, 5 um apart along a row
-    # and 1.1 um between rows, where the Activ squares leave room
-    activ = square_cell(layout, "nsq_fill_activ", ACTIV_FILL, 3.4, 3.4)
+    # and 1.1 um between rows, where the Activ squares leave room. With --poly-rows the Activ rows
+    # are 7 um apart, their pieces 4.5 um wide and 0.5 um apart (0.42 um is the least), and a row
+    # of bars 0.8 um apart runs 1.1 um from each, which gives ten times the GatPoly fill for about
+    # the same Activ fill
+    activ_width = 4.5 if args.poly_rows else 3.4
+    activ = square_cell(layout, "nsq_fill_activ", ACTIV_FILL, activ_width, 3.4)
+    activ_row = 7.0 if args.poly_rows else 5.0
     free.fill(top, activ.cell_index(), activ.bbox(), db.Vector(round(5.0 / dbu), 0),
-              db.Vector(0, round(5.0 / dbu)), db.Point(0, 0))
+              db.Vector(0, round(activ_row / dbu)), db.Point(0, 0))
     activ_shapes = db.Region(top.begin_shapes_rec(layout.layer(*ACTIV_FILL)))
     poly_free = free - activ_shapes.sized(round(1.1 / dbu))
     poly = square_cell(layout, "nsq_fill_gatpoly", GATPOLY_FILL, 5.0, 1.4)
+    if args.poly_rows:
+        poly_free.fill(top, poly.cell_index(), poly.bbox(), db.Vector(round(5.8 / dbu), 0),
+                       db.Vector(0, round(activ_row / dbu)), db.Point(0, round(4.5 / dbu)))
+        poly_shapes = db.Region(top.begin_shapes_rec(layout.layer(*GATPOLY_FILL)))
+        poly_free -= poly_shapes.sized(round(0.8 / dbu))
     poly_free.fill(top, poly.cell_index(), poly.bbox(), db.Vector(round(10.0 / dbu), 0),
                    db.Vector(0, round(2.5 / dbu)), db.Point(0, 0))
 
@@ -98,6 +112,11 @@ def main():
         if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
             blocks.insert(instance.bbox())
     blocks.merge()
+    macros = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("RM_IHPSG13"):
+            macros.insert(instance.bbox())
+    macros.merge()
     # the insides of macros, pads and the seal ring are kept out whole, so their shapes are not read
     skipped = [cell.cell_index() for cell in layout.each_cell()
                if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner",
@@ -112,7 +131,10 @@ def main():
             iterator.unselect_cells(skipped)
             keep.insert(iterator)
         keep = keep.merged().sized(half)
-        keep += blocks.sized(round(2.0 / dbu)) + trans.sized(round(1.0 / dbu))
+        blocked = blocks
+        if args.metal5_over_macros and number == 67:
+            blocked = blocks - macros
+        keep += blocked.sized(round(2.0 / dbu)) + trans.sized(round(1.0 / dbu))
         keep += db.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
         room = inside - keep
         left = db.Region()
