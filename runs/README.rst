@@ -349,6 +349,15 @@ folder.
      - -
      - -
      - -
+   * - 16 KB derivative testbench (`bench 16k`_)
+     - 539987e
+     - testbench of the derivative, 16 of 16 runs on its RTL and on revision 2's, failing on four bad copies, passing on one boundary copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - revision 2 ECO (`revision 2 eco`_)
      - 356caae
      - metal-only ECO on release 1.0's final database: 5 spares, 20 nets rerouted, frozen 11 of 11
@@ -479,6 +488,7 @@ Records
 .. _bench by period: bench_period.rst
 .. _grade 125: grade125.rst
 .. _dq capture: dq_capture.rst
+.. _bench 16k: bench_16k.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -517,3 +527,5 @@ Records
   both loads, own checks and SRAM timing
 * `dq capture`_: the mode 3 DQ capture measured on the views of release 1.0, revision 2 and the
   grade, the board driver behind the setup side, and the failing case
+* `bench 16k`_: the 16 KB derivative's testbench patch, its buffer runs, the late host beside
+  revision 2's, mutants and coverage, the bad copies and the MBIST defect runs above row 511
