@@ -55,7 +55,8 @@ Results
 ``make d16k-bench`` and ``make d16k-bench-rev2`` build the bench in Verilator and run the twelve
 runs and the four buffer runs, on the derivative's copy and on a copy of revision 2 with only the
 patches of ``eco/`` and the derivative's testbench patch. All sixteen pass on both at 8.695 ns,
-on CPUs 11 and 12 at 539987e:
+on CPUs 11 and 12 at 539987e, and on the derivative again at 4ef7227, whose RTL patch also puts
+the boundary register's EXTEST drive selection on a kit multiplexer:
 
 =============== ========== ==========================================================
 Run             Derivative Revision 2 with the derivative's testbench
@@ -70,7 +71,8 @@ read_held       pass       pass, 4,096 bytes held
 On the derivative the workload gives 57.38 MB/s, the MBIST run goes from 348,776 to 436,676 ns
 (87.9 us, against 43.7 us for revision 2), each rings channel holds 8,192 read bytes and 16
 program segments at once, and at most 4 requests are open on each channel. The twelve sign-off
-runs took 34.3 s of the 40.2 s of all sixteen. ``make d16k-bench4`` passed all sixteen on the
+runs took 34.4 s of the 40.2 s of all sixteen at 539987e, and 48.0 s of 56.0 s at 4ef7227 with
+the machine more loaded. ``make d16k-bench4`` passed all sixteen on the
 derivative in the four-state simulator, with no failed assertion.
 
 Late host
@@ -97,8 +99,8 @@ Sign-off function checks
 ``signoff run signoff/nandseq_16k.toml --only design,bench --out build/so/d16k_bench -j 2``
 passed design (14 of 14) and bench (17 of 17, the twelve runs with the figures above and
 bench_late60_mbps 28.75 and bench_late100_mbps 19.82). With coverage and mutants as well
-(``--out build/so/d16k_function``), on the patches of 42bcbbb and 539987e, with the same
-figures both times:
+(``--out build/so/d16k_function``), on 42bcbbb, 539987e and 4ef7227, with the same survivors
+each time and these figures at 4ef7227:
 
 ======================= ============ ======
 Item                    Derivative   Bar
@@ -149,9 +151,10 @@ MBIST defect runs
 ``make d16k-defects`` runs revision 2's four defect runs and two new ones, an alias of words
 0x0C3 and 0x2C3 in channel 1's bank 1 (across address bit 9) and bit 5 of word 0x3A7 stuck at 1
 in channel 0's bank 0 (above row 511), on the synthesized netlist of ``make d16k-synth`` and the
-final netlist, each from X, a random start and all ones. On the synthesized netlist all 18 passed,
-each with 10,240 accesses to its macro (2,560 for a microcode SRAM), the enable 2 cycles before
-the first access and 4 after the last, and done read 10,365 cycles after the request. The final
+final netlist, each from X, a random start and all ones. On the synthesized netlist all 18
+passed at 539987e and again at 4ef7227, each with 10,240 accesses to its macro (2,560 for a
+microcode SRAM), the enable 2 cycles before the first access and 4 after the last, and done read
+10,365 cycles after the request. The final
 netlist (``6_final.v`` of the derivative's layout) did not exist, so its nine cases failed with
 ``no netlist``, and the target failed.
 
@@ -168,8 +171,8 @@ Open and unchecked
 ------------------
 
 The defect runs on the final netlist wait for the derivative's layout. Gate-level simulation of
-the sixteen runs was not run. The new runs were not run at 8.0 ns. The bench cannot see which
+the sixteen runs was not run. The bench cannot see which
 slot or bank row a byte used, so the rings run rests on the specification's rings: both full at
-once means every slot holds a whole segment. The twelve sign-off runs took 34.3 s here. The
-sign-off counted 41 s in its first run on 42bcbbb, against its 40 s guide, a note that fails
-nothing, and gave no note in the run on 539987e.
+once means every slot holds a whole segment. The twelve sign-off runs took 34.4 s and 48.0 s in
+two passes here, one after another. The sign-off, run with -j 2, counted 41 s in
+its first run on 42bcbbb against its 40 s guide, a note that fails nothing, and 23.2 s at 4ef7227.
