@@ -349,6 +349,15 @@ folder.
      - -
      - -
      - -
+   * - 16 KB derivative testbench (`bench 16k`_)
+     - 539987e
+     - testbench of the derivative, 16 of 16 runs on its RTL and on revision 2's, failing on four bad copies, passing on one boundary copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - revision 2 ECO (`revision 2 eco`_)
      - 356caae
      - metal-only ECO on release 1.0's final database: 5 spares, 20 nets rerouted, frozen 11 of 11
@@ -535,6 +544,7 @@ Records
 .. _dq capture: dq_capture.rst
 .. _flow timer: flow_timer.rst
 .. _floorplan 16k: floorplan_16k.rst
+.. _bench 16k: bench_16k.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -575,3 +585,5 @@ Records
   grade, the board driver behind the setup side, and the failing case
 * `floorplan 16k`_: the 16 KB derivative's floorplan, its corridor, channels and congestion, the
   bank reads before and after the early bank clocks, and its first routed database
+* `bench 16k`_: the 16 KB derivative's testbench patch, its buffer runs, the late host beside
+  revision 2's, mutants and coverage, the bad copies and the MBIST defect runs above row 511
