@@ -512,6 +512,42 @@ folder.
      - 0
      - 0
      - 37,548 cells, utilization 0.543
+   * - 16 KB derivative, spares at 210 um (`sign-off 16k`_)
+     - working tree on 647e944
+     - own checks on the final database
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - spares 1.39%, 163.8 um; fails
+   * - 16 KB derivative, second spare flop, first ECO (`sign-off 16k`_)
+     - working tree on 647e944
+     - ECO stopped in detailed placement (DPL-0038)
+     - -0.006 (ECO's estimate)
+     - -
+     - -
+     - -
+     - -
+     - spares 2.30% at placement
+   * - 16 KB derivative, decap held in the ECO (`sign-off 16k`_)
+     - 154627a
+     - sign-off by parts: layout, function, power and IR at both loads
+     - -2.487 (tdo); +0.079 clk
+     - -2.49
+     - +0.046 (fast)
+     - 0
+     - 2 markers, GFil.g and M5Fil.h
+     - 853,864 um2 of cells, utilization 54.7%
+   * - 16 KB derivative, fill with GatPoly rows and Metal5 over the banks (`sign-off 16k`_)
+     - 1645ddd
+     - DRC with the extra rules and LVS on the new GDS
+     - -
+     - -
+     - -
+     - -
+     - 0 markers with the extra rules; LVS 24 of 24
+     - -
 
 Records
 -------
@@ -545,6 +581,7 @@ Records
 .. _flow timer: flow_timer.rst
 .. _floorplan 16k: floorplan_16k.rst
 .. _bench 16k: bench_16k.rst
+.. _sign-off 16k: nandseq_16k.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -587,3 +624,5 @@ Records
   bank reads before and after the early bank clocks, and its first routed database
 * `bench 16k`_: the 16 KB derivative's testbench patch, its buffer runs, the late host beside
   revision 2's, mutants and coverage, the bad copies and the MBIST defect runs above row 511
+* `sign-off 16k`_: the 16 KB derivative's closure (spares, the ECO's legalization, the routed
+  timer, the fill), its sign-off by parts and its own checks

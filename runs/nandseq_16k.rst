@@ -1,0 +1,173 @@
+16 KB derivative: closure and sign-off
+=====================================
+
+The derivative was built from its sources to GDS with ``make d16k-gds CPUS=0-7 THREADS=8`` in the
+working tree and signed off there by parts, each with ``signoff run signoff/nandseq_16k.toml
+--only ...`` and a folder of its own: the layout checks in ``build/so/d16k_layout``, the
+function checks, power and IR at the MBIST load in ``build/so/d16k_function``, power and IR at
+the workload in ``build/so/d16k_workload``, and DRC with the kit's extra rules and LVS on the
+final GDS in ``build/so/d16k_drc``. The layout is that of commit 154627a, and the GDS that of
+commit 1645ddd, which changed the fill alone. No clean-checkout ``make signoff`` has run on the
+derivative. The floorplan and placement are in the derivative's floorplan record, the testbench
+in its testbench record.
+
+Closure
+-------
+
+The first layout of the real netlist met every register path at the sign-off (+0.099 ns at the
+slow corner, tdo aside), but the own spare check failed. Four causes were found and fixed in
+turn, each in the derivative's own files, so release 1.0's, revision 2's and the grade's builds
+read none of them.
+
+Spares. Release 1.0's groups (one scan flop, five gates, two ties) came to 1.53% of the cell
+area, against 2%. The blocks and their halos leave the 250 um grid fewer points: 89 groups where
+release 1.0 has 112. A 210 um grid gave fewer groups still (81, 1.39%), because points that fall
+on a block move to the same block edge and merge. Each group now carries a second scan flop
+with its own tie cell, in the row above or below the group, since in the 40 um gaps between
+banks a single row of both flops did not fit (8 groups found no row). The spare area is 2.28%
+and the largest distance 163.8 um.
+
+ECO legalization. With the new spares the ECO stage read -0.006 ns and resized two cells, and
+detailed placement then stopped with DPL-0038, 16,431 sites short. Decap cells that lie in the
+pad bands and capture strips are no members of those regions, so the legalizer counted them
+against the rows outside the regions. The derivative's ECO (flow/eco_16k.tcl) fixes every decap
+cell once the database is read, and then runs release 1.0's ECO. Two cells were resized, 8 nets
+routed again, and the ECO's timer read +0.06 ns after the repair.
+
+Routed timer. The ECO stage reads the router's extraction with the rules' capacitance scaled by
+1.10 (the flow timer record). On the grade the ECO read +0.344 ns where the sign-off read
++0.078 ns. On the derivative it read +0.060 ns after the repair where the sign-off reads +0.079
+ns at the same endpoints' class (lun_head to switch_addr), 19 ps apart.
+
+Fill. The first DRC run with the extra rules failed two density rules on the derivative's GDS:
+GatPoly at 13.66% of the chip (GFil.g, at least 15%) and Metal5 at 23.6% in the 800 um window at
+(1600, 400) um (M5Fil.h, at least 25%), both of them over channel 1's bank block. A 1024x32 bank
+holds GatPoly on 20% of its area and no Metal5, and the blocks cover 1.12 mm2 where the 512x32
+banks covered 0.64 mm2. The derivative's fill (``--poly-rows --metal5-over-macros`` of
+scripts/fill_chip.py) sets a row of GatPoly bars between rows of Activ pieces of 4.5 x 3.4 um,
+and fills Metal5 over the SRAMs. Measured on the GDS before the sign-off's run, with the deck's
+layers and chip area: GatPoly 15.33%, Activ 35.71% (at least 35%), Metal5 55.3% globally and
+34.4% in the emptiest window. An attempt with Activ squares of 3.4 um left Activ at 34.79%.
+
+Sign-off
+--------
+
+============================== =============================================================
+Check                          Result on the derivative
+============================== =============================================================
+size                           37,514 cells, 35,335 without buffers and ties (limit 93,000)
+structure, placement, macros   pass
+crossings, equivalence, rtl    13 of 13, 6 of 6, 6 of 6
+grid, routing, antenna         pass; 0 router violations, 3,282,827 um of wire
+corners, parasitics, clocks    pass; clock slew 64.9 ps, port skew 0.083 ns at clk
+sdc, constrained, exceptions   pass
+slack                          70 of 78: tdo alone misses, -2.487 ns slow, -0.244 ns typical
+electrical                     25 of 37: the 33 inout ports at 10.42 pF, the listed tool: row
+lock, design, bench            pass; bench 17 of 17
+coverage, mutants              98.41% lines, 96.91% branches; 27 of 30 and 20 of 20
+gatesim                        24 of 24 on the synthesized and final netlists
+power, ir (MBIST)              90.87 mW; VDD 0.535%, VSS 0.417% (limit 1.6%)
+power, ir (workload)           88.07 mW; VDD 0.274%, VSS 0.237%
+drc, lvs                       see the DRC section
+============================== =============================================================
+
+Timing at every mode and corner, register paths and ports (slack in ns, from
+``build/so/d16k_layout/timing``):
+
+=========== ================ ============ ============ ============ ============
+Corner      Check            clk          host_rx_clk  host_tx_clk  tck
+=========== ================ ============ ============ ============ ============
+slow        setup            +0.079       +3.619       +0.354       -2.487 (tdo)
+typical     setup            +3.434       +4.223       +2.178       -0.244 (tdo)
+fast        setup            +5.282       +4.577       +3.151       +0.888
+slow        hold             +0.196       +0.300       +1.538       +0.321
+typical     hold             +0.108       +0.157       +0.760       +0.174
+fast        hold             +0.046       +0.084       +0.397       +0.101
+=========== ================ ============ ============ ============ ============
+
+The figures are those of the functional mode; mbist equals it, and shift and bscan differ only on
+their own clocks, with more slack. The worst register path is channel 0's
+``u_queue.lun_head[1][0]`` to ``u_sched.switch_addr[2]`` at the slow corner, the path family
+that binds release 1.0 and the grade too. The worst hold is the microcode SRAM's address from
+``u_decoder.word_addr[4]`` at the fast corner.
+
+Own checks
+----------
+
+=================================== =================================================== ==========
+Check                               Result                                              Limit
+=================================== =================================================== ==========
+clock tree (make d16k-checks)       insertion 2.194 ns, skew 0.341 ns                   3.5, 0.6
+spares                              2.28%, 163.8 um                                     2%, 250 um
+decap                               60.0% of the free rows                              50%
+scan shift                          8 chains, 7,553 flops, longest 1,051                every chain
+reset outputs                       12,705 control samples known                        all known
+electrical, DQ pad load             16 DQ pad pins at 11.62 pF, as the other databases  10 pF
+floorplan (make d16k-check)         72 of 72, the failing case fails                    -
+hand-off (make d16k-check-handoff)  26 checks, pad order equal to release 1.0's         -
+bank timing, slow (make d16k-banks) reads +0.454 to +0.601 ns on the 1024x32 banks,     0
+                                    +2.58 ns on the microcode SRAMs; inputs +1.750 ns
+                                    or more
+bank timing, fast                   input hold +0.059 ns or more                        0
+DQ capture, mode 3                  hold +0.153 ns, setup +2.709 ns; setup -0.162 ns    0
+                                    with the constraints' driver
+DQ capture, mode 0, reset value     hold +2.543 ns, setup +0.099 ns; setup -2.772 ns    0
+                                    with the constraints' driver
+DQ capture, mode 0, 0x00076766      hold +2.543 ns, setup +8.794 ns                     0
+status-poll loop (make d16k-poll)   every loop at most 6 cycles                         6
+=================================== =================================================== ==========
+
+The bank reads keep +0.454 ns at the slow corner, above the 0.41 ns that the specification's
+budget gives for wire and skew, since the banks take their clock one tree stage early. The
+fast-corner input hold of bank 0 of channel 0 is the smallest margin, +0.059 ns. The MBIST load
+stays the heavier one for IR, as planned (0.535% against 0.274%). The DQ capture of the
+derivative equals revision 2's within 0.06 ns in every term, so the host's mode 0 word of the
+interface specification applies to it too.
+
+DRC
+---
+
+The first run (``build/so/d16k_layout``, on the GDS with release 1.0's fill) failed two density
+rules, GFil.g and M5Fil.h, as the Closure section gives. The run on the GDS of commit 1645ddd,
+``taskset -c 0-7 signoff run signoff/nandseq_16k.toml --only drc,lvs --out build/so/d16k_drc``,
+passed with the kit's extra rules, in 2,425 s::
+
+   PASS  lvs          24 of 24 items passed, 1410 s
+   PASS  drc          3 of 3 items passed, 2425 s
+        note: not counted: 1212 markers inside black boxes, where a bond pad meets its I/O cell
+   density.log: Activ 35.71%, GatPoly 15.33%, Metal5 55.32% (Min 35.00%, 15.00%, 35.00%)
+   extra1.log ... extra5.log: Number of DRC errors for maximum rule set: 0
+
+========================= ========================= =========================
+Density (kit deck)        release 1.0's fill        derivative's fill
+========================= ========================= =========================
+GatPoly, global           13.66% (fails, 15%)       15.33%
+Activ, global             36.15%                    35.71%
+Metal5, global            48.53%                    55.32%
+Metal5, emptiest window   23.6% (fails, 25%)        34.4% (own measure)
+========================= ========================= =========================
+
+Not run or not passed
+---------------------
+
+* tdo and the electrical ``tool:`` item stay open as listed (``signoff/pending``), and
+  ``dq_pad_load`` with them.
+* No clean-checkout ``make signoff`` ran on the derivative or on all four configurations, so
+  release 1.4 is not cut. The figures above come from the working tree.
+* The sign-off ran by parts, and ``record`` did not run, so runs/signoff.csv has no derivative
+  row. ``goals`` ran with the layout checks, where no bench ran, and so ended in an error for
+  want of ``bench_flash_mbps``; the function run measured 57.38 MB/s against 51.75 MB/s, but no
+  run has judged ``goals`` with that figure. ``frozen``, ``rebuilt``, ``levels`` and ``faults``
+  are not applicable.
+* ``make d16k-bsdl-netlist`` fails: the testbench's bscan run on the final netlist in the
+  four-state simulator sees tdo change at a rising edge of TCK (422,725.5 ns), while the same
+  run passes on the synthesized netlist, the reset_tap run passes on both, and the sign-off's
+  gate simulation passes bscan on the final netlist from all four starts. The run is zero-delay,
+  and the cause, likely a race behind the final netlist's TCK tree, was not found. The target
+  stays in ``make signoff`` as a listed miss.
+* Own checks that passed on the derivative besides the table: ``make d16k-bsdl`` (BSDL against
+  its RTL and the parser, two failing cases), ``make d16k-defects`` (MBIST defect runs with the
+  alias across address bit 9 and the stuck cell above row 511, synthesized and final netlists,
+  322 s), ``make d16k-defect-case`` (the 9-bit counter fails them), ``make d16k-bench-cases``
+  (five-bit mark, three open requests and row bit 9 low fail; the boundary copy passes),
+  ``make d16k-bench4`` (sixteen runs in four states, no assertion failure).

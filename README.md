@@ -9,15 +9,18 @@ SRAM buffer at one byte every four core cycles. The core clock is 115 MHz. The c
 34,000 cells, ten SRAMs and 96 pads, with an IEEE 1149.1 TAP and boundary scan, MBIST on every
 SRAM and eight scan chains. It is implemented flat, as one sign-off level `nandseq`. A speed
 grade with revision 2's function runs the core clock at 125 MHz and is laid out anew
-(`nandseq_125`, below).
+(`nandseq_125`, below), and so is a derivative with 16 KB of page buffer a channel
+(`nandseq_16k`, below).
 
-<img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east"> <img src="doc/images/routed_125.png" width="320" alt="routed nandseq_125, the 125 MHz grade, with the same floorplan">
+<img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east"> <img src="doc/images/routed_125.png" width="320" alt="routed nandseq_125, the 125 MHz grade, with the same floorplan"> <img src="doc/images/routed_16k.png" width="320" alt="routed nandseq_16k, the 16 KB derivative: 1024x32 bank blocks at the north-west and south-east, microcode SRAMs at the north-east">
 
 **The design is not signed off.** Release 1.3's run ended SIGNOFF OPEN for all three
 configurations: release 1.0 (`nandseq`, 26 checks pass), revision 2 (`nandseq_rev2`, 27) and the
 125 MHz grade (`nandseq_125`, 26), where slack and electrical fail only on items that
 `signoff/pending` lists with their figures and causes (`tdo` and the inout ports' `tool:` row).
 The lock check, not applicable in that clean checkout, passes in the working tree and in CI.
+The 16 KB derivative (`nandseq_16k`) has been signed off by parts in the working tree only, with
+the same items open (runs/nandseq_16k.rst); release 1.4, its clean-checkout run, has not been made.
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
@@ -34,6 +37,55 @@ die (die_area_um2 6,969,600, the locked goal) with a 1,948.8 x 1,946.7 um core, 
 pad ring, which needs more room than 52% utilization would. Later RTL changes name the report
 or test that called for them: the `tdo` pad (sg13g2_IOPadTriOut30mA) and two assertions for
 multicycle paths.
+
+## Derivative with 16 KB buffers
+
+`nandseq_16k` is revision 2's function at 115 MHz with each channel's four banks made of
+RM_IHPSG13_1P_1024x32_c2_bm_bist, 16 KB of page buffer a channel. Four program data requests may
+be open per channel and each ring holds sixteen 512-byte slots, so a host that answers a data
+request within about 66 us keeps the bus at full rate, and the read ring covers 285 us of a
+stalled host. It reads ID 0x4E540001, IDCODE 0x14E54001 and BUFFER (0x04) 0x00104910, and its
+MBIST runs 10,240 cycles over the banks. It keeps release 1.0's package, pads, pad order, die and
+pad ring. Its RTL and testbench are revision 2's with buffer16k/b16k_rtl.patch and b16k_tb.patch
+(`make d16k-src`), its layout is new from synthesis at 8.695 ns with flow/config_16k.mk, and its
+BSDL description is doc/nandseq_16k.bsd. The specification's section on the derivative gives the
+differences from revision 2 and the floorplan, and the interface specification what a host sees.
+
+The layout places each channel's banks in a 2 x 2 block 30 um from its pad edge and 80 um from
+the side edge (runs/floorplan_16k.rst). Four fixes of the derivative's own flow were needed to
+close it (runs/nandseq_16k.rst): a second scan flop in each spare group, decap held in place
+while the ECO legalizes, the router's extraction scaled by 1.10 so that the ECO reads what the
+sign-off reads (runs/flow_timer.rst), and a fill with more GatPoly and with Metal5 over the banks.
+
+The table gives the derivative's figures from the sign-off run by parts in the working tree
+(`parts`: layout checks at commit 154627a's layout, function, power and IR with 2c9a0d5's
+testbench, DRC and LVS on 1645ddd's GDS) and the project's own checks on that database
+(`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
+
+| Target | Limit | Result | Status | Run |
+|---|---|---|---|---|
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.079 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | parts |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.046 ns (fast) | met | parts |
+| Host link | 4.5 ns | receive setup +3.619, hold +0.084 ns; transmit setup +0.354, hold +0.397 ns | met | parts |
+| JTAG output delay (`tdo`) | 20 ns | -2.487 ns (slow), -0.244 ns (typical), as release 1.0 | open | parts |
+| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.454 to +0.601 ns setup at slow on the eight banks, +2.58 ns on the microcode SRAMs; inputs +1.750 ns or more, input hold +0.059 ns or more | met | `make d16k-banks` |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.194 ns, 0.341 ns | met | checks |
+| Static IR drop at the heavier load (MBIST) | 1.6% per rail | VDD 0.535%, VSS 0.417%; workload 0.274% and 0.237% | met | parts |
+| Power at typical | - | MBIST 77.2 mW core and 13.7 mW pads, 90.9 mW; workload 36.9 and 51.1 mW, 88.1 mW | - | parts |
+| Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | parts |
+| Late host, 60 us and 100 us answers | full rate, and a pause with no loss | 28.75 MB/s with no pause (revision 2: 16.09 MB/s, 8 pauses); 19.83 MB/s with 135 us paused (revision 2: 10.08 MB/s) | met | runs/bench_16k.rst |
+| Cells | the size check's ceiling 93,000 (62,000 planned) | 37,514 synthesized (revision 2: 33,967), 35,335 without buffers and ties | met | parts |
+| Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | parts, checks |
+| Spare cells, decap | 2%, 250 um; half the free rows | 2.28%, 163.8 um; 60.0% | met | checks |
+| DRC with the kit's extra rules, LVS | no marker; clean | 0 markers with the extra rules after the derivative's fill (GatPoly 15.33%, Activ 35.71%); 24 of 24 items | met | parts |
+| Testbench, gate simulation, mutants, coverage | every run | 17 of 17; 24 of 24; 27 of 30 and 20 of 20; 98.41% lines, 96.91% branches | met | parts |
+| DQ capture, modes 3 and 0 | at least 0 | mode 3 hold +0.153, setup +2.709 ns; mode 0 +2.543 and +0.099 ns with the reset value, +8.794 ns setup with the host's word 0x00076766 | met | checks |
+| Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins at 10.42 pF; 11.62 pF extracted | open, `tool:`; open | parts, checks |
+| Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,553 flops in eight chains; pass; 6 of 6; 13 of 13; 26 checks; 72 of 72 | met | parts, checks |
+| Status-poll loop | at most 6 cycles | at most 6 in every run at 8.695 ns | met | `make d16k-poll` |
+
+Not yet done for the derivative: the clean-checkout `make signoff` of all four configurations
+that would make release 1.4, and with it the derivative's rows in runs/signoff.csv.
 
 ## Release 1.3.1
 
@@ -261,13 +313,13 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design; the 125 MHz grade's lock, design description and testbench at 8.0 ns, its synthesis and placement, its floorplan check with the capture strips and its failing case, and every mode's constraints on its placement. The grade's routing, sign-off and own checks run in `make signoff`, outside CI |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design; the 125 MHz grade's lock, design description and testbench at 8.0 ns, its synthesis and placement, its floorplan check with the capture strips and its failing case, and every mode's constraints on its placement; the same steps for the 16 KB derivative at 8.695 ns. The routing, sign-off and own checks of the grade and the derivative run in `make signoff`, outside CI |
 | `make gds` | the whole flow to release 1.0's sealed, filled GDS |
 | `make rev2-src`, `rev2-synth`, `rev2-eco`, `rev2-gds`, `rev2-picture` | revision 2: the patched copy of the RTL and testbench (eco/), its synthesis, the metal-only ECO on release 1.0's final database (flow/eco_rev2.tcl, which chooses its spare groups by rule; `REV2_HELD_MASKS=1` routes below Metal5, see runs/eco_rev2.rst), its sealed, filled GDS, and its picture, of which doc/images/routed_rev2.png is a copy |
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | all three configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect and poll runs, BSDL, hand-off, SRAM timing and DQ capture at 8.0 and 8.695 ns) after or, with `G125_CPUS=`, beside `signoff-releases`, which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture on revision 2's and release 1.0's views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | all four configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect and poll runs, BSDL, hand-off, SRAM timing and DQ capture in both modes at 8.0 and 8.695 ns) and `signoff-d16k` (the derivative's, as the grade's, with its BSDL on the final netlist and its DQ capture at 8.695 ns), each after or, with `G125_CPUS=` and `D16K_CPUS=`, beside `signoff-releases`, which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture on revision 2's and release 1.0's views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
 | `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
 | `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, with nothing loaded at the first reset, with the probes on the mode 3 words, and without `+period_ns`, each of which must fail |
@@ -275,6 +327,7 @@ flat.
 | `make g125-src`, `g125-synth`, `g125-place`, ..., `g125-gds`, `g125-picture`, `g125-handoff`, `g125-check-handoff` | the 125 MHz grade: its sources under build/nandseq_125/src, and each stage of release 1.0's flow on them with flow/config_125.mk and the constraints at 8.0 ns, in build/nandseq_125; doc/images/routed_125.png is a copy of its picture |
 | `make g125-checks`, `g125-check`, `g125-banks`, `g125-bench4`, `g125-defects`, `g125-bsdl` | the grade's own checks on its final database, its floorplan check with the capture strips, each SRAM's read and input timing, its twelve four-state runs, its MBIST defect runs on both netlists, and revision 2's BSDL against its RTL |
 | `make d16k-place`, `d16k-grt`, `d16k-route`, `d16k-check`, `d16k-estimate` | the 16 KB derivative's stages with flow/config_16k.mk in build/nandseq_16k, its floorplan check with its own inset range and failing case, and `ESTIMATE_STAGE=` a stage's bank reads and inputs, worst paths and global route (`ESTIMATE_MAP=1` adds the congestion of the corridor and bank channels; `make estimate` does the same for release 1.0), see runs/floorplan_16k.rst |
+| `make d16k-src`, `d16k-synth`, ..., `d16k-gds`, `d16k-picture`, `d16k-handoff`, `d16k-checks`, `d16k-banks`, `d16k-poll`, `d16k-bench`, `d16k-bench-rev2`, `d16k-bench4`, `d16k-bench-cases`, `d16k-defects`, `d16k-defect-case`, `d16k-bsdl`, `d16k-bsdl-netlist`, `signoff-d16k` | the 16 KB derivative: its sources under build/nandseq_16k/src, each stage with flow/config_16k.mk in build/nandseq_16k, its own checks and testbench runs, and its whole sign-off; doc/images/routed_16k.png is a copy of its picture |
 | `make -f tools/sim.mk poll-bound poll-bound-case` | the status-poll loop monitor beside the testbench on the grade at 8.0 ns, and the copy with one more fetch cycle that must fail it |
 | `make case-rev2-spares` | revision 2's ECO stage with its spare candidates limited to two grid neighbours: the stage must print the miss and the spare check must fail by the same distance |
 | `make rev2-endpoints` | after `make handoff`: setup and hold at the registers that the ECO rewired, at each corner |
