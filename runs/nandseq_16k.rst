@@ -147,6 +147,16 @@ Metal5, global            48.53%                    55.32%
 Metal5, emptiest window   23.6% (fails, 25%)        34.4% (own measure)
 ========================= ========================= =========================
 
+Released layouts
+----------------
+
+The derivative's changes to shared files leave the other builds alone: the Makefile takes the ECO
+script and the fill's options from variables whose defaults are release 1.0's, and
+scripts/fill_chip.py fills as before without its new options. After those changes, ``make gds
+rev2-gds g125-gds`` in the working tree (commit 9968413) ran the fill again on the three released
+layouts, and ``scripts/gds_compare.py`` read each GDS as equal to the one built before, record by
+record apart from the dates of 350 records.
+
 Not run or not passed
 ---------------------
 
