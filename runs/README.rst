@@ -548,6 +548,15 @@ folder.
      - -
      - 0 markers with the extra rules; LVS 24 of 24
      - -
+   * - 16 KB derivative, clean checkout, whole sign-off (`sign-off 16k`_)
+     - 9968413
+     - ``make signoff-d16k SIGNOFF_ARGS=--record``: SIGNOFF OPEN, 27 passed
+     - -2.487 (tdo); +0.079 clk
+     - -2.49
+     - +0.046 (fast)
+     - 0
+     - 0 markers with the extra rules, 2,942 s
+     - 853,864 um2 of cells
 
 Records
 -------

@@ -147,6 +147,26 @@ Metal5, global            48.53%                    55.32%
 Metal5, emptiest window   23.6% (fails, 25%)        34.4% (own measure)
 ========================= ========================= =========================
 
+Clean-checkout run
+------------------
+
+``make signoff-d16k SIGNOFF_ARGS=--record CPUS=0-7 THREADS=8`` ran on a clean checkout of commit
+9968413 with build/ empty. It built the derivative from its sources to the sealed, filled GDS
+and ran the whole sign-off in one run::
+
+   PASS  drc          3 of 3 items passed, 2942 s
+   PASS  goals        2 of 2 items passed, 0 s
+   OPEN  slack        70 of 78 items passed, 199 s
+   OPEN  electrical   25 of 37 items passed, 192 s
+   SIGNOFF OPEN nandseq_16k (not signed off): 27 passed; open: slack, electrical; not applicable:
+   frozen, rebuilt, levels, faults, record
+
+The open items are the listed tdo and electrical ``tool:`` rows. The 24 figures it wrote to
+runs/signoff.csv equal those of the runs by parts (setup -2.48723 ns at tdo, hold +0.045735 ns,
+853,864 um2 of cells, 90.87 mW), and ``scripts/gds_compare.py`` read its GDS as equal to the
+working tree's apart from the dates of 346 records. ``goals`` passed here with the bench's
+57.38 MB/s.
+
 Released layouts
 ----------------
 
@@ -162,13 +182,10 @@ Not run or not passed
 
 * tdo and the electrical ``tool:`` item stay open as listed (``signoff/pending``), and
   ``dq_pad_load`` with them.
-* No clean-checkout ``make signoff`` ran on the derivative or on all four configurations, so
-  release 1.4 is not cut. The figures above come from the working tree.
-* The sign-off ran by parts, and ``record`` did not run, so runs/signoff.csv has no derivative
-  row. ``goals`` ran with the layout checks, where no bench ran, and so ended in an error for
-  want of ``bench_flash_mbps``; the function run measured 57.38 MB/s against 51.75 MB/s, but no
-  run has judged ``goals`` with that figure. ``frozen``, ``rebuilt``, ``levels`` and ``faults``
-  are not applicable.
+* No clean-checkout ``make signoff`` ran over all four configurations, so release 1.4 is not
+  cut. The clean run above covers the derivative alone.
+* In the runs by parts ``goals`` ran with the layout checks, where no bench ran, and ended in an
+  error for want of ``bench_flash_mbps``; the clean run judged it and passed.
 * ``make d16k-bsdl-netlist`` fails: the testbench's bscan run on the final netlist in the
   four-state simulator sees tdo change at a rising edge of TCK (422,725.5 ns), while the same
   run passes on the synthesized netlist, the reset_tap run passes on both, and the sign-off's

@@ -39,6 +39,30 @@ nandseq_125,setup_slack_ns,-2.51769
 nandseq_125,synth_cells,33938
 nandseq_125,timed_endpoints,78728
 nandseq_125,wire_length_um,2.86608e+06
+nandseq_16k,bench_cycles,115008
+nandseq_16k,bench_flash_mbps,57.38
+nandseq_16k,bench_late100_mbps,19.82
+nandseq_16k,bench_late100_pause_us,135.5
+nandseq_16k,bench_late60_mbps,28.75
+nandseq_16k,bench_late60_pause_us,0
+nandseq_16k,bench_mbist_end_ns,436676
+nandseq_16k,bench_mbist_start_ns,348776
+nandseq_16k,bench_window_end_ns,1.11801e+06
+nandseq_16k,bench_window_start_ns,118006
+nandseq_16k,cell_area_um2,853864
+nandseq_16k,core_area_um2,3.79373e+06
+nandseq_16k,die_area_um2,6.9696e+06
+nandseq_16k,excepted_endpoints,1134
+nandseq_16k,exceptions,24
+nandseq_16k,hold_slack_ns,0.045735
+nandseq_16k,max_delays_ns,8
+nandseq_16k,multicycles,3
+nandseq_16k,period_ns,8.695
+nandseq_16k,power_mw,90.8703
+nandseq_16k,setup_slack_ns,-2.48723
+nandseq_16k,synth_cells,37514
+nandseq_16k,timed_endpoints,84235
+nandseq_16k,wire_length_um,3.28283e+06
 nandseq_rev2,bench_cycles,115008
 nandseq_rev2,bench_flash_mbps,57.38
 nandseq_rev2,bench_mbist_end_ns,391926

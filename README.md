@@ -19,8 +19,10 @@ configurations: release 1.0 (`nandseq`, 26 checks pass), revision 2 (`nandseq_re
 125 MHz grade (`nandseq_125`, 26), where slack and electrical fail only on items that
 `signoff/pending` lists with their figures and causes (`tdo` and the inout ports' `tool:` row).
 The lock check, not applicable in that clean checkout, passes in the working tree and in CI.
-The 16 KB derivative (`nandseq_16k`) has been signed off by parts in the working tree only, with
-the same items open (runs/nandseq_16k.rst); release 1.4, its clean-checkout run, has not been made.
+The 16 KB derivative (`nandseq_16k`) ended SIGNOFF OPEN with 27 checks passing and the same
+listed items open, in a `make signoff-d16k SIGNOFF_ARGS=--record` on a clean checkout of commit
+9968413 (runs/nandseq_16k.rst). Release 1.4, one clean-checkout `make signoff` over all four
+configurations, has not been made.
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
@@ -57,35 +59,35 @@ close it (runs/nandseq_16k.rst): a second scan flop in each spare group, decap h
 while the ECO legalizes, the router's extraction scaled by 1.10 so that the ECO reads what the
 sign-off reads (runs/flow_timer.rst), and a fill with more GatPoly and with Metal5 over the banks.
 
-The table gives the derivative's figures from the sign-off run by parts in the working tree
-(`parts`: layout checks at commit 154627a's layout, function, power and IR with 2c9a0d5's
-testbench, DRC and LVS on 1645ddd's GDS) and the project's own checks on that database
-(`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
+The table gives the derivative's figures from `make signoff-d16k SIGNOFF_ARGS=--record CPUS=0-7
+THREADS=8` on a clean checkout of commit 9968413 with build/ empty (`clean`), whose GDS equals
+the working tree's apart from dates and whose figures equal the working tree's sign-off by parts,
+and the project's own checks on the working tree's database (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.079 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | parts |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.046 ns (fast) | met | parts |
-| Host link | 4.5 ns | receive setup +3.619, hold +0.084 ns; transmit setup +0.354, hold +0.397 ns | met | parts |
-| JTAG output delay (`tdo`) | 20 ns | -2.487 ns (slow), -0.244 ns (typical), as release 1.0 | open | parts |
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.079 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | clean |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.046 ns (fast) | met | clean |
+| Host link | 4.5 ns | receive setup +3.619, hold +0.084 ns; transmit setup +0.354, hold +0.397 ns | met | clean |
+| JTAG output delay (`tdo`) | 20 ns | -2.487 ns (slow), -0.244 ns (typical), as release 1.0 | open | clean |
 | 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.454 to +0.601 ns setup at slow on the eight banks, +2.58 ns on the microcode SRAMs; inputs +1.750 ns or more, input hold +0.059 ns or more | met | `make d16k-banks` |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.194 ns, 0.341 ns | met | checks |
-| Static IR drop at the heavier load (MBIST) | 1.6% per rail | VDD 0.535%, VSS 0.417%; workload 0.274% and 0.237% | met | parts |
-| Power at typical | - | MBIST 77.2 mW core and 13.7 mW pads, 90.9 mW; workload 36.9 and 51.1 mW, 88.1 mW | - | parts |
-| Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | parts |
+| Static IR drop at the heavier load (MBIST) | 1.6% per rail | VDD 0.535%, VSS 0.417%; workload 0.274% and 0.237% | met | clean |
+| Power at typical | - | MBIST 77.2 mW core and 13.7 mW pads, 90.9 mW; workload 36.9 and 51.1 mW, 88.1 mW | - | clean |
+| Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | clean |
 | Late host, 60 us and 100 us answers | full rate, and a pause with no loss | 28.75 MB/s with no pause (revision 2: 16.09 MB/s, 8 pauses); 19.83 MB/s with 135 us paused (revision 2: 10.08 MB/s) | met | runs/bench_16k.rst |
-| Cells | the size check's ceiling 93,000 (62,000 planned) | 37,514 synthesized (revision 2: 33,967), 35,335 without buffers and ties | met | parts |
-| Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | parts, checks |
+| Cells | the size check's ceiling 93,000 (62,000 planned) | 37,514 synthesized (revision 2: 33,967), 35,335 without buffers and ties | met | clean |
+| Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | clean, checks |
 | Spare cells, decap | 2%, 250 um; half the free rows | 2.28%, 163.8 um; 60.0% | met | checks |
-| DRC with the kit's extra rules, LVS | no marker; clean | 0 markers with the extra rules after the derivative's fill (GatPoly 15.33%, Activ 35.71%); 24 of 24 items | met | parts |
-| Testbench, gate simulation, mutants, coverage | every run | 17 of 17; 24 of 24; 27 of 30 and 20 of 20; 98.41% lines, 96.91% branches | met | parts |
+| DRC with the kit's extra rules, LVS | no marker; clean | 0 markers with the extra rules after the derivative's fill (GatPoly 15.33%, Activ 35.71%); 24 of 24 items | met | clean |
+| Testbench, gate simulation, mutants, coverage | every run | 17 of 17; 24 of 24; 27 of 30 and 20 of 20; 98.41% lines, 96.91% branches | met | clean |
 | DQ capture, modes 3 and 0 | at least 0 | mode 3 hold +0.153, setup +2.709 ns; mode 0 +2.543 and +0.099 ns with the reset value, +8.794 ns setup with the host's word 0x00076766 | met | checks |
-| Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins at 10.42 pF; 11.62 pF extracted | open, `tool:`; open | parts, checks |
-| Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,553 flops in eight chains; pass; 6 of 6; 13 of 13; 26 checks; 72 of 72 | met | parts, checks |
+| Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins at 10.42 pF; 11.62 pF extracted | open, `tool:`; open | clean, checks |
+| Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,553 flops in eight chains; pass; 6 of 6; 13 of 13; 26 checks; 72 of 72 | met | clean, checks |
 | Status-poll loop | at most 6 cycles | at most 6 in every run at 8.695 ns | met | `make d16k-poll` |
 
-Not yet done for the derivative: the clean-checkout `make signoff` of all four configurations
-that would make release 1.4, and with it the derivative's rows in runs/signoff.csv.
+The clean run recorded the derivative's rows in runs/signoff.csv. Not yet done: the clean-checkout
+`make signoff` of all four configurations that would make release 1.4.
 
 ## Release 1.3.1
 
