@@ -167,6 +167,15 @@ runs/signoff.csv equal those of the runs by parts (setup -2.48723 ns at tdo, hol
 working tree's apart from the dates of 346 records. ``goals`` passed here with the bench's
 57.38 MB/s.
 
+The same target then ran power and IR at the workload (88.07 mW, VDD 0.274%) and every own check
+of the derivative, in 4,564 s in all. Each gave the working tree's figures. Two failed, both
+listed: ``check-electrical`` on the DQ pad load (``dq_pad_load``) and ``make d16k-bsdl-netlist``
+(``d16k_bsdl_netlist``). The rest passed: clock tree, spares, decap, scan shift and reset
+outputs, the floorplan check and its case, sixteen four-state runs, the MBIST defect runs on
+both netlists and the 9-bit counter case, the BSDL against the RTL with its cases, the poll loop
+bound in eleven runs, the hand-off views and their check, each SRAM's timing with its case, and
+the DQ capture in both modes.
+
 Released layouts
 ----------------
 
