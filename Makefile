@@ -741,11 +741,31 @@ d16k-bsdl: d16k-src
 check-bsdl-d16k: bsdl-parser | $(CHECK_BUILD)
 	$(call bsdl_check,1,$(D16K_BSDL),$(D16K_SRC)/rtl)
 
-d16k-bsdl-netlist: d16k-bsdl
+d16k-bsdl-netlist: d16k-bsdl d16k-tdo-case
 	rm -rf build/defects/d16k_bsdl
 	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4-defects SIM4_SRC=$(D16K_SRC) \
 	  SIM4_NETLIST=$(D16K_RESULTS)/6_final.v SIM4_BUILD=build/defects/d16k_bsdl DEFECT_RUNS="reset_tap bscan" \
 	  KIT_MODELS="$(D16K_KIT_MODELS)"
+
+# The testbench's TDO edge check keeps the level before the rising edge in four states, so that on
+# the final netlist the scan outputs that test mode puts on DQ[7:4], captured while the walking one
+# is on test_mode and unknown from an unknown start, pass through TDO as no change. A copy of the
+# derivative whose TAP launches TDO on the rising edge (tests/cases/d16k_tdo_rise.patch) must fail
+# the bscan run on that check.
+D16K_TDO_CASE = $(D16K)/tdo_case
+.PHONY: d16k-tdo-case
+d16k-tdo-case: d16k-src
+	@rm -rf $(D16K_TDO_CASE); mkdir -p $(D16K_TDO_CASE); \
+	python3 scripts/rev2_source.py --out $(D16K_TDO_CASE)/src \
+	  $(addprefix --patch ,$(D16K_PATCHES) tests/cases/d16k_tdo_rise.patch) > $(D16K_TDO_CASE)/case.log 2>&1 \
+	  || { cat $(D16K_TDO_CASE)/case.log; exit 1; }; \
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk bench4 SIM4_SRC=$(D16K_TDO_CASE)/src \
+	  KIT_MODELS="$(D16K_MODELS)" BENCH_RUNS=bscan SIM4_BUILD=$(D16K_TDO_CASE)/bench >> $(D16K_TDO_CASE)/case.log 2>&1 \
+	  && { echo "FAIL case d16k_tdo_rise: the bench passed"; exit 1; }; \
+	grep -q '^ERROR .* jtag: tdo changed at the rising edge of TCK' $(D16K_TDO_CASE)/bench/bscan.log \
+	  || { tail -5 $(D16K_TDO_CASE)/case.log; echo "FAIL case d16k_tdo_rise: failed for another reason"; exit 1; }; \
+	grep -h -m 1 'tdo changed at the rising edge' $(D16K_TDO_CASE)/bench/bscan.log | sed 's/^/  /'; \
+	echo "PASS case d16k_tdo_rise: seen to fail"
 
 # The derivative's sign-off: the command at the MBIST load and again for power and IR at the
 # workload's, then its own checks on its database and netlists, its floorplan check, its four-state

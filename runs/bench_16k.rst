@@ -12,6 +12,12 @@ requests, eight slots) and revision 2's ID and IDCODE. The derivative's value 0x
 0x4E54_0001 and 0x14E5_4001, and any other value fails. The powerup run also writes BUFFER and
 reads it back unchanged.
 
+The patch also keeps the level of TDO before a rising TCK edge in four states in the JTAG
+driver's edge check, so that a bit unknown on both sides of the edge is no change and one that
+becomes known or unknown is. The change came from the bscan run on the final netlist, and
+``make d16k-tdo-case`` shows the check failing on a TAP that launches TDO on the rising edge
+(runs/nandseq_16k.rst, section TDO edge check on the final netlist).
+
 Buffer runs
 -----------
 

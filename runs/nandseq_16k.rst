@@ -170,11 +170,53 @@ working tree's apart from the dates of 346 records. ``goals`` passed here with t
 The same target then ran power and IR at the workload (88.07 mW, VDD 0.274%) and every own check
 of the derivative, in 4,564 s in all. Each gave the working tree's figures. Two failed, both
 listed: ``check-electrical`` on the DQ pad load (``dq_pad_load``) and ``make d16k-bsdl-netlist``
-(``d16k_bsdl_netlist``). The rest passed: clock tree, spares, decap, scan shift and reset
+(``d16k_bsdl_netlist``, since mended in the testbench, see below). The rest passed: clock tree, spares, decap, scan shift and reset
 outputs, the floorplan check and its case, sixteen four-state runs, the MBIST defect runs on
 both netlists and the 9-bit counter case, the BSDL against the RTL with its cases, the poll loop
 bound in eleven runs, the hand-off views and their check, each SRAM's timing with its case, and
 the DQ capture in both modes.
+
+TDO edge check on the final netlist
+-----------------------------------
+
+In the clean run on 9968413, the bscan run on the final netlist in the four-state simulator
+failed once, with ``ERROR 422725.5 ns jtag: tdo changed at the rising edge of TCK``. A monitor on
+the boundary register and the DQ pads (the same run with a second top) found the cause:
+
+* At 419,025 ns, in the step whose walking one sits on the test_mode cell, boundary cell 74
+  (ch1_dq[7], input) captured an unknown level. With test_mode high, the final netlist's
+  test-mode multiplexer puts a scan chain's output on ch1_dq[7] (the flop
+  ``u_core.u_ch1.u_buf.read_length[9][7]``, which has no reset and is unknown from the
+  four-state start) and holds the pad's enable on. The testbench leaves DQ[7:4] unjudged in that
+  step, as the boundary-scan record says.
+* The unknown bit then went round the register and left through TDO at 422,700 ns. The edge
+  check kept the level before the rising edge in a two-state variable, so the unknown level read
+  as 0 before the edge and as unknown after it, and counted as a change.
+* The synthesized netlist has no scan multiplexers yet, so DQ[7:4] carry the core's DQ outputs
+  there, which are known, and the same run passes.
+
+The design is not at fault: TDO did not change at the edge. The derivative's testbench patch now
+keeps the level before the edge in four states. An unknown level on both sides is no change, and
+a change from a known to an unknown level, or back, counts. That is stricter than before, when a
+change from unknown to 0 passed. The locked testbench of the other configurations is unchanged,
+and no other configuration runs bscan on a final netlist in four states. The sign-off's gate
+simulation, which starts from 0, 1 or random states, passed bscan before and after.
+
+After the change (working tree, CPU 14)::
+
+   reset_tap            11.0 s  BENCH PASS, exit 0
+   bscan                 3.0 s  BENCH PASS, exit 0
+
+``make d16k-tdo-case`` builds a copy of the derivative whose TAP launches TDO on the rising edge
+(``tests/cases/d16k_tdo_rise.patch``) and runs bscan on its RTL in four states, which must fail
+on this check::
+
+     ERROR 1675.5 ns jtag: tdo changed at the rising edge of TCK
+   PASS case d16k_tdo_rise: seen to fail
+
+``make d16k-bsdl-netlist`` runs the case first. After the change, ``make d16k-bench4`` passed
+all sixteen runs in four states with no assertion failure, and ``make ci-d16k`` passed lock,
+design and bench (17 of 17, 57.38 MB/s).
 
 Released layouts
 ----------------
@@ -195,12 +237,8 @@ Not run or not passed
   cut. The clean run above covers the derivative alone.
 * In the runs by parts ``goals`` ran with the layout checks, where no bench ran, and ended in an
   error for want of ``bench_flash_mbps``; the clean run judged it and passed.
-* ``make d16k-bsdl-netlist`` fails: the testbench's bscan run on the final netlist in the
-  four-state simulator sees tdo change at a rising edge of TCK (422,725.5 ns), while the same
-  run passes on the synthesized netlist, the reset_tap run passes on both, and the sign-off's
-  gate simulation passes bscan on the final netlist from all four starts. The run is zero-delay,
-  and the cause, likely a race behind the final netlist's TCK tree, was not found. The target
-  stays in ``make signoff`` as a listed miss.
+* ``make d16k-bsdl-netlist`` failed in the clean run above on commit 9968413 and passes since
+  the testbench's TDO edge check was mended; the section below gives the cause.
 * Own checks that passed on the derivative besides the table: ``make d16k-bsdl`` (BSDL against
   its RTL and the parser, two failing cases), ``make d16k-defects`` (MBIST defect runs with the
   alias across address bit 9 and the stuck cell above row 511, synthesized and final netlists,

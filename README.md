@@ -329,7 +329,7 @@ flat.
 | `make g125-src`, `g125-synth`, `g125-place`, ..., `g125-gds`, `g125-picture`, `g125-handoff`, `g125-check-handoff` | the 125 MHz grade: its sources under build/nandseq_125/src, and each stage of release 1.0's flow on them with flow/config_125.mk and the constraints at 8.0 ns, in build/nandseq_125; doc/images/routed_125.png is a copy of its picture |
 | `make g125-checks`, `g125-check`, `g125-banks`, `g125-bench4`, `g125-defects`, `g125-bsdl` | the grade's own checks on its final database, its floorplan check with the capture strips, each SRAM's read and input timing, its twelve four-state runs, its MBIST defect runs on both netlists, and revision 2's BSDL against its RTL |
 | `make d16k-place`, `d16k-grt`, `d16k-route`, `d16k-check`, `d16k-estimate` | the 16 KB derivative's stages with flow/config_16k.mk in build/nandseq_16k, its floorplan check with its own inset range and failing case, and `ESTIMATE_STAGE=` a stage's bank reads and inputs, worst paths and global route (`ESTIMATE_MAP=1` adds the congestion of the corridor and bank channels; `make estimate` does the same for release 1.0), see runs/floorplan_16k.rst |
-| `make d16k-src`, `d16k-synth`, ..., `d16k-gds`, `d16k-picture`, `d16k-handoff`, `d16k-checks`, `d16k-banks`, `d16k-poll`, `d16k-bench`, `d16k-bench-rev2`, `d16k-bench4`, `d16k-bench-cases`, `d16k-defects`, `d16k-defect-case`, `d16k-bsdl`, `d16k-bsdl-netlist`, `signoff-d16k` | the 16 KB derivative: its sources under build/nandseq_16k/src, each stage with flow/config_16k.mk in build/nandseq_16k, its own checks and testbench runs, and its whole sign-off; doc/images/routed_16k.png is a copy of its picture |
+| `make d16k-src`, `d16k-synth`, ..., `d16k-gds`, `d16k-picture`, `d16k-handoff`, `d16k-checks`, `d16k-banks`, `d16k-poll`, `d16k-bench`, `d16k-bench-rev2`, `d16k-bench4`, `d16k-bench-cases`, `d16k-defects`, `d16k-defect-case`, `d16k-bsdl`, `d16k-bsdl-netlist`, `d16k-tdo-case`, `signoff-d16k` | the 16 KB derivative: its sources under build/nandseq_16k/src, each stage with flow/config_16k.mk in build/nandseq_16k, its own checks and testbench runs, and its whole sign-off; doc/images/routed_16k.png is a copy of its picture |
 | `make -f tools/sim.mk poll-bound poll-bound-case` | the status-poll loop monitor beside the testbench on the grade at 8.0 ns, and the copy with one more fetch cycle that must fail it |
 | `make case-rev2-spares` | revision 2's ECO stage with its spare candidates limited to two grid neighbours: the stage must print the miss and the spare check must fail by the same distance |
 | `make rev2-endpoints` | after `make handoff`: setup and hold at the registers that the ECO rewired, at each corner |
