@@ -557,6 +557,33 @@ folder.
      - 0
      - 0 markers with the extra rules, 2,942 s
      - 853,864 um2 of cells
+   * - release 1.3 sign-off (`release 1.3 sign-off`_)
+     - 66fd8c6
+     - ``make signoff --record``, release 1.0, revision 2 and the grade: SIGNOFF OPEN, 26, 27 and 26 passed
+     - -2.518 to -2.515 (tdo); +0.382 and +0.078 clk
+     - -2.52
+     - +0.032 (grade)
+     - -
+     - 0 (591 rules)
+     - -
+   * - 16 KB derivative, TDO edge check on the final netlist (`sign-off 16k`_)
+     - 00ebca1
+     - ``make d16k-bsdl-netlist`` and ``d16k-tdo-case``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.4 sign-off (`release 1.4 sign-off`_)
+     - 00ebca1
+     - ``make signoff --record``, all four configurations: SIGNOFF OPEN, 27, 28, 27 and 27 passed
+     - -2.518 to -2.487 (tdo); +0.382, +0.078 and +0.079 clk
+     - -2.52
+     - +0.032 (grade), +0.046
+     - -
+     - 0; 0 with the extra rules on the derivative, 2,615 s
+     - 853,864 um2 of cells (derivative)
 
 Records
 -------
@@ -584,6 +611,8 @@ Records
 .. _revision 2 eco: eco_rev2.rst
 .. _release 1.1 sign-off: signoff_release11.rst
 .. _release 1.2 sign-off: signoff_release12.rst
+.. _release 1.3 sign-off: signoff_release13.rst
+.. _release 1.4 sign-off: signoff_release14.rst
 .. _bench by period: bench_period.rst
 .. _grade 125: grade125.rst
 .. _dq capture: dq_capture.rst
@@ -635,3 +664,7 @@ Records
   revision 2's, mutants and coverage, the bad copies and the MBIST defect runs above row 511
 * `sign-off 16k`_: the 16 KB derivative's closure (spares, the ECO's legalization, the routed
   timer, the fill), its sign-off by parts and its own checks
+* `release 1.3 sign-off`_: the release 1.3 run of release 1.0, revision 2 and the 125 MHz grade,
+  and the own checks of each
+* `release 1.4 sign-off`_: the release 1.4 run of all four configurations, the own checks of
+  each, and the attempt that ran out of memory

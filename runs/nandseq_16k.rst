@@ -1,5 +1,5 @@
 16 KB derivative: closure and sign-off
-=====================================
+======================================
 
 The derivative was built from its sources to GDS with ``make d16k-gds CPUS=0-7 THREADS=8`` in the
 working tree and signed off there by parts, each with ``signoff run signoff/nandseq_16k.toml
@@ -233,8 +233,9 @@ Not run or not passed
 
 * tdo and the electrical ``tool:`` item stay open as listed (``signoff/pending``), and
   ``dq_pad_load`` with them.
-* No clean-checkout ``make signoff`` ran over all four configurations, so release 1.4 is not
-  cut. The clean run above covers the derivative alone.
+* The clean run above covers the derivative alone. Release 1.4's ``make signoff`` on a clean
+  checkout of 00ebca1 then signed off all four configurations in one run, with the derivative's
+  figures equal to those above (runs/signoff_release14.rst).
 * In the runs by parts ``goals`` ran with the layout checks, where no bench ran, and ended in an
   error for want of ``bench_flash_mbps``; the clean run judged it and passed.
 * ``make d16k-bsdl-netlist`` failed in the clean run above on commit 9968413 and passes since

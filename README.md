@@ -14,15 +14,12 @@ grade with revision 2's function runs the core clock at 125 MHz and is laid out 
 
 <img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east"> <img src="doc/images/routed_125.png" width="320" alt="routed nandseq_125, the 125 MHz grade, with the same floorplan"> <img src="doc/images/routed_16k.png" width="320" alt="routed nandseq_16k, the 16 KB derivative: 1024x32 bank blocks at the north-west and south-east, microcode SRAMs at the north-east">
 
-**The design is not signed off.** Release 1.3's run ended SIGNOFF OPEN for all three
-configurations: release 1.0 (`nandseq`, 26 checks pass), revision 2 (`nandseq_rev2`, 27) and the
-125 MHz grade (`nandseq_125`, 26), where slack and electrical fail only on items that
-`signoff/pending` lists with their figures and causes (`tdo` and the inout ports' `tool:` row).
-The lock check, not applicable in that clean checkout, passes in the working tree and in CI.
-The 16 KB derivative (`nandseq_16k`) ended SIGNOFF OPEN with 27 checks passing and the same
-listed items open, in a `make signoff-d16k SIGNOFF_ARGS=--record` on a clean checkout of commit
-9968413 (runs/nandseq_16k.rst). Release 1.4, one clean-checkout `make signoff` over all four
-configurations, has not been made.
+**The design is not signed off.** Release 1.4's run ended SIGNOFF OPEN for all four
+configurations: release 1.0 (`nandseq`, 27 checks pass), revision 2 (`nandseq_rev2`, 28), the
+125 MHz grade (`nandseq_125`, 27) and the 16 KB derivative (`nandseq_16k`, 27), where slack and
+electrical fail only on items that `signoff/pending` lists with their figures and causes (`tdo`
+and the inout ports' `tool:` row). It was one `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of commit 00ebca1 (runs/signoff_release14.rst).
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, and reads ID 0x4E530002 and IDCODE 0x24E53001. It is made
@@ -59,14 +56,15 @@ close it (runs/nandseq_16k.rst): a second scan flop in each spare group, decap h
 while the ECO legalizes, the router's extraction scaled by 1.10 so that the ECO reads what the
 sign-off reads (runs/flow_timer.rst), and a fill with more GatPoly and with Metal5 over the banks.
 
-The table gives the derivative's figures from `make signoff-d16k SIGNOFF_ARGS=--record CPUS=0-7
-THREADS=8` on a clean checkout of commit 9968413 with build/ empty (`clean`), whose GDS equals
-the working tree's apart from dates and whose figures equal the working tree's sign-off by parts,
-and the project's own checks on the working tree's database (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
+The table gives the derivative's figures from release 1.4's `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 00ebca1 with build/ empty (`clean`), whose GDS equals the working
+tree's apart from dates, and the project's own checks on the working tree's database (`checks`),
+which gave the same figures in that run. The figures equal those of the derivative's earlier
+clean run, `make signoff-d16k` on commit 9968413 (runs/nandseq_16k.rst). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.079 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | clean |
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.079 ns (slow, `u_ch1.u_queue.lun_head` to `u_ch1.u_sched.switch_addr`) | met | clean |
 | Hold, every mode and corner | 50 ps uncertainty | met, worst +0.046 ns (fast) | met | clean |
 | Host link | 4.5 ns | receive setup +3.619, hold +0.084 ns; transmit setup +0.354, hold +0.397 ns | met | clean |
 | JTAG output delay (`tdo`) | 20 ns | -2.487 ns (slow), -0.244 ns (typical), as release 1.0 | open | clean |
@@ -86,8 +84,42 @@ and the project's own checks on the working tree's database (`checks`). The slow
 | Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,553 flops in eight chains; pass; 6 of 6; 13 of 13; 26 checks; 72 of 72 | met | clean, checks |
 | Status-poll loop | at most 6 cycles | at most 6 in every run at 8.695 ns | met | `make d16k-poll` |
 
-The clean run recorded the derivative's rows in runs/signoff.csv. Not yet done: the clean-checkout
-`make signoff` of all four configurations that would make release 1.4.
+The derivative's clean run on 9968413 recorded its rows in runs/signoff.csv, and release 1.4's
+run wrote them again unchanged.
+
+## Release 1.4
+
+Release 1.4 is the commit that carries this section. It adds the 16 KB derivative. Its design,
+patches, constraints, flow and testbench are those of commit 00ebca1, on which one `make signoff
+SIGNOFF_ARGS=--record CPUS=0-7 THREADS=8 D16K_CPUS=8-14` ran in a clean checkout with build/
+empty, in 6,977 s (runs/signoff_release14.rst). It built and signed off release 1.0 and revision
+2 on CPUs 0 to 7, then the 125 MHz grade from its sources on the same CPUs, and beside them on
+CPUs 8 to 14 the derivative from its sources. Each configuration gave the figures recorded
+before: runs/signoff.csv came out of the run unchanged, and each of the four GDS equals the
+working tree's apart from dates. The commits after 00ebca1 change only documents and run
+records.
+
+| Configuration | Verdict | Register setup, hold | `tdo` (slow) | Cells | Power (MBIST) | IR (MBIST) | Page data |
+|---|---|---|---|---|---|---|---|
+| release 1.0 `nandseq` | OPEN, 27 passed | +0.382, +0.046 ns | -2.515 ns | 33,925 | 77.44 mW | 0.403% | 57.38 MB/s |
+| revision 2 `nandseq_rev2` | OPEN, 28 passed | +0.382, +0.046 ns | -2.515 ns | 33,967 | 77.44 mW | 0.403% | 57.38 MB/s |
+| 125 MHz grade `nandseq_125` | OPEN, 27 passed | +0.078, +0.032 ns | -2.518 ns | 33,938 | 82.44 mW | 0.423% | 62.34 MB/s |
+| 16 KB derivative `nandseq_16k` | OPEN, 27 passed | +0.079, +0.046 ns | -2.487 ns | 37,514 | 90.87 mW | 0.535% | 57.38 MB/s |
+
+Closed in this release: the derivative's layout at 8.695 ns in every mode and corner but `tdo`,
+its bank reads, clock tree, IR drop, spares, decap, scan, DRC with the kit's extra rules, LVS,
+equivalence, four-state and MBIST defect runs, BSDL on its RTL and final netlist, hand-off views
+and DQ capture in both modes; the testbench's TDO edge check, which read an unknown TDO level as
+0 and failed the boundary-scan run on the derivative's final netlist (the pending row
+`d16k_bsdl_netlist` is dropped). Open, as listed: `tdo` at a 20 MHz TCK and the electrical
+`tool:` row on all four configurations, which read the same in this run with signoff 1.6d, and
+the own `dq_pad_load` on all four databases. The derivative keeps revision 2's reset words, so
+its hosts, like those of release 1.0 and revision 2, write the mode 0 word TIMING0 = 0x00076766
+before the first read.
+
+A first attempt ran the grade and the derivative both beside the releases; three sign-off runs
+at once took all 47 GB of memory and the kernel ended the derivative's. `make signoff` therefore
+runs at most one configuration beside the releases on this machine.
 
 ## Release 1.3.1
 
@@ -163,7 +195,7 @@ MBIST and boundary-scan runs on the final netlist at 8.0 ns, and `make g125-defe
 defect runs on both netlists.
 
 The table gives the grade's figures from release 1.3's run (`release`) and the project's own checks in
-it (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.24 ns of setup uncertainty.
+it (`checks`); release 1.4's run gave the same. The slow corner is 1.08 V and 125 C with 5% OCV and 0.24 ns of setup uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
@@ -233,7 +265,7 @@ failed the spare check at 265.8 um. It is rebuilt from its own commit: check out
 
 Release 1.0 is the chip as taped out: commit d1550cb, on which one `make signoff
 SIGNOFF_ARGS=--record` ran in a clean checkout with build/ empty (runs/signoff_release.rst). Its
-RTL, constraints and flow are unchanged since; the release 1.1 and 1.2 runs rebuilt it and read
+RTL, constraints and flow are unchanged since; the release 1.1 to 1.4 runs rebuilt it and read
 the same figures. Its testbench changed after release 1.2 to take its timing words from the clock
 period, with the same results at 8.695 ns (runs/bench_period.rst). Its BSDL description is doc/nandseq.bsd, and `make handoff HANDOFF_VARIANT=eco`
 writes its hand-off views.
@@ -241,7 +273,7 @@ writes its hand-off views.
 ## Targets and results
 
 The table gives revision 2. Every figure below comes from release 1.3's run (`release`), equal to
-release 1.2's, or from the project's own checks in it (`checks`), unless the last column names
+release 1.2's and release 1.4's, or from the project's own checks in it (`checks`), unless the last column names
 another record. The 125 MHz grade's table is in its section above. Release
 1.0's figures in the same run are equal but where a row says otherwise. The slow corner is
 1.08 V and 125 C with 5% OCV.
@@ -321,7 +353,7 @@ flat.
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | revision 2's hand-off views (`HANDOFF_VARIANT=eco` for release 1.0's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | all four configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect and poll runs, BSDL, hand-off, SRAM timing and DQ capture in both modes at 8.0 and 8.695 ns) and `signoff-d16k` (the derivative's, as the grade's, with its BSDL on the final netlist and its DQ capture at 8.695 ns), each after or, with `G125_CPUS=` and `D16K_CPUS=`, beside `signoff-releases`, which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture on revision 2's and release 1.0's views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | all four configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect and poll runs, BSDL, hand-off, SRAM timing and DQ capture in both modes at 8.0 and 8.695 ns) and `signoff-d16k` (the derivative's, as the grade's, with its BSDL on the final netlist and its DQ capture at 8.695 ns), each after or, with `G125_CPUS=` or `D16K_CPUS=`, beside `signoff-releases` (one of the two at most in 47 GB of memory), which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's MBIST defect runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case and revision 2's spare case, the BSDL check of both revisions, and revision 2's hand-off views with their check, the rewired registers' timing at each corner and the DQ capture on revision 2's and release 1.0's views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
 | `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
 | `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, with nothing loaded at the first reset, with the probes on the mode 3 words, and without `+period_ns`, each of which must fail |
