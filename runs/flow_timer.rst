@@ -172,7 +172,8 @@ Not checked or left open
   Hold, the fast corner and the other modes were not compared.
 * The estimates at placement, after the tree and at global route were not changed, and stay 0.5
   to 1.0 ns optimistic on the scheduler's paths.
-* The derivative's make stamps do not list flow/timer_16k.mk or scripts/scale_rcx_rules.py, so
-  changing the factor alone does not make the ECO stage run again.
+* The derivative's make variables list flow/timer_16k.mk and scripts/scale_rcx_rules.py among
+  the floorplan stamp's inputs (``FLOW_EXTRA_INPUTS``), so a change of the factor makes the
+  derivative's layout run again from the floorplan, not from the ECO stage alone.
 * scripts/scale_rcx_rules.py refused an out-of-range factor and two rules files with lines it
   does not know. No committed case checks that.
