@@ -108,7 +108,8 @@ hand-off (make d16k-check-handoff)  26 checks, pad order equal to release 1.0's 
 bank timing, slow (make d16k-banks) reads +0.454 to +0.601 ns on the 1024x32 banks,     0
                                     +2.58 ns on the microcode SRAMs; inputs +1.750 ns
                                     or more
-bank timing, fast                   input hold +0.059 ns or more                        0
+bank timing, fast                   input hold +0.047 ns or more on the banks,          0
+                                    +0.046 ns on the microcode SRAMs
 DQ capture, mode 3                  hold +0.153 ns, setup +2.709 ns; setup -0.162 ns    0
                                     with the constraints' driver
 DQ capture, mode 0, reset value     hold +2.543 ns, setup +0.099 ns; setup -2.772 ns    0
@@ -119,7 +120,10 @@ status-poll loop (make d16k-poll)   every loop at most 6 cycles                 
 
 The bank reads keep +0.454 ns at the slow corner, above the 0.41 ns that the specification's
 budget gives for wire and skew, since the banks take their clock one tree stage early. The
-fast-corner input hold of bank 0 of channel 0 is the smallest margin, +0.059 ns. The MBIST load
+fast-corner input hold is the smallest margin: +0.046 ns at channel 1's microcode SRAM and
++0.047 ns at bank 2 of channel 1. (This record gave +0.059 ns, bank 0 of channel 0, until
+release 1.4; that was the first line of the report, not its least, and the database is the
+same.) The MBIST load
 stays the heavier one for IR, as planned (0.535% against 0.274%). The DQ capture of the
 derivative equals revision 2's within 0.06 ns in every term, so the host's mode 0 word of the
 interface specification applies to it too.

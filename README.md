@@ -68,7 +68,7 @@ clean run, `make signoff-d16k` on commit 9968413 (runs/nandseq_16k.rst). The slo
 | Hold, every mode and corner | 50 ps uncertainty | met, worst +0.046 ns (fast) | met | clean |
 | Host link | 4.5 ns | receive setup +3.619, hold +0.084 ns; transmit setup +0.354, hold +0.397 ns | met | clean |
 | JTAG output delay (`tdo`) | 20 ns | -2.487 ns (slow), -0.244 ns (typical), as release 1.0 | open | clean |
-| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.454 to +0.601 ns setup at slow on the eight banks, +2.58 ns on the microcode SRAMs; inputs +1.750 ns or more, input hold +0.059 ns or more | met | `make d16k-banks` |
+| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.454 to +0.601 ns setup at slow on the eight banks, +2.58 ns on the microcode SRAMs; inputs +1.750 ns or more, input hold +0.047 ns or more on the banks and +0.046 ns on the microcode SRAMs (fast) | met | `make d16k-banks` |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.194 ns, 0.341 ns | met | checks |
 | Static IR drop at the heavier load (MBIST) | 1.6% per rail | VDD 0.535%, VSS 0.417%; workload 0.274% and 0.237% | met | clean |
 | Power at typical | - | MBIST 77.2 mW core and 13.7 mW pads, 90.9 mW; workload 36.9 and 51.1 mW, 88.1 mW | - | clean |
