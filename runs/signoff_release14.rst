@@ -155,3 +155,10 @@ Not run or not passed
 * The DQ capture's mode 0 at the reset value of release 1.0, revision 2 and the derivative keeps
   its setup margin only with the flash driving DQ as a 16 mA pad; the interface has the host
   write TIMING0 = 0x00076766 first (DQ capture record).
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 00ebca1, with an empty environment but ``PATH``, passed all 18
+steps in 871 s, the derivative's four steps (lock, design and bench; placement; floorplan check;
+early check) taking 165 s of it.
