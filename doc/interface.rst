@@ -367,8 +367,8 @@ TIMING2     [7:0]     tCCS
 CONTROL     [0]       WP# level (0 after reset: write protected)
             [15:8]    poll gap, the least time from the cycle after a busy status byte to the
                       next poll on the same LUN, kept when no other LUN has work at that byte.
-                      A poll after a turn to another LUN and the 78h of an erase suspend do not
-                      wait. Other bits read 0.
+                      A poll after a turn to another LUN, and the 78h and the poll of an erase
+                      suspend, do not wait. Other bits read 0.
 =========== ========= =================================================================================
 
 BUFFER gives a channel's buffer geometry on the 16 KB derivative. Its value is constant. The other
@@ -720,9 +720,11 @@ MBIST requested in mid-traffic      Microcode of both channels invalid at once, 
                                     host then reloads the microcode of both channels.
 ``trst_n`` or ``rst_n`` during a    The run stops, done stays 0, SRAM contents are undefined, and the
 run or a request                    microcode stays invalid until a committed load. A request that waits for
-                                    idle channels is dropped, with done 0 and the microcode invalid. Whether
-                                    a request still crossing into ``clk``, within three TCK cycles of its
-                                    Update-DR, survives ``rst_n`` is free.
+                                    idle channels is dropped, with done 0 and the microcode invalid. A
+                                    request that ``trst_n`` meets before it has crossed into ``clk`` is
+                                    dropped with no effect: done, the fail bits and the microcode stay as
+                                    they were. Whether a request still crossing into ``clk``, within three
+                                    TCK cycles of its Update-DR, survives ``rst_n`` is free.
 EXTEST while the core runs          The output pads follow the boundary register, and the core keeps
                                     running with its host receive, DQ and ``slot_id`` inputs held low,
                                     while the input cells sense the pads. Transfers in flight on the
