@@ -7,3 +7,7 @@ export SDC_FILE = $(NSQ_ROOT)/flow/nandseq_125_flow.sdc
 # each SRAM's read capture registers in a strip along its pin edge
 export PRE_GLOBAL_PLACE_TCL = $(NSQ_ROOT)/flow/regions_125.tcl
 export CAPTURE_DEPTH = 30
+
+# each channel's RE# register and DQ capture registers in a box by their pads, as revision 2's
+export IO_REGISTER_BOXES = 0 re 1330 2215 1560 2294 0 dq0-7 1780 2000 2120 2294 \
+  1 re 2215 1100 2294 1330 1 dq0-7 2215 500 2294 1100

@@ -2,6 +2,8 @@
 # netlist and sources are the derivative's (make d16k-*)
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+export SDC_FILE = $(NSQ_ROOT)/flow/nandseq_rev2_flow.sdc
+
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 # Banks 30 um from their pad edges and 80 um from the side edges, which leaves about 213 x 211 um
@@ -16,6 +18,11 @@ export PRE_GLOBAL_PLACE_TCL = $(NSQ_ROOT)/flow/regions_16k.tcl
 export CAPTURE_DEPTH = 30
 export NORTH_BAND_UNITS = u_core.u_ch0.u_io.*
 export EAST_BAND_UNITS = u_core.u_ch1.u_io.*
+
+# each channel's RE# register and DQ capture registers in a box by their pads: channel 0's in the
+# north band, channel 1's RE# and bits 0 to 3 north of its block, bits 4 to 7 south of it
+export IO_REGISTER_BOXES = 0 re 1330 2150 1545 2294 0 dq0-7 1600 2196 2294 2294 \
+  1 re 2200 1322 2294 1385 1 dq0-3 2200 1385 2294 1470 1 dq4-7 1900 350 2294 407
 
 # spare groups as release 1.0's, with the pad-side points of the blocks dropped and a second flop
 # in each group, since the blocks leave fewer points: one flop gave 1.53% of the cell area

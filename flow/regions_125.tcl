@@ -67,3 +67,5 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
+
+source [file join [file dirname [info script]] io_registers.tcl]
