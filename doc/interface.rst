@@ -657,10 +657,11 @@ A cache sequence on a LUN runs from a CACHE READ to the next CACHE READ of that 
 set. A CACHE READ with flag [3] set and no open sequence is a sequence of one, which ends with 3Fh.
 While a sequence is open, another opcode for the LUN, met as its head, completes with status 0x04
 in its turn, once the LUN has neither an active nor a suspended operation, and is not executed.
-A program (0x02, 0x09, 0x0C) refused this way completes only once all its data has been
-requested. Its data is requested like any other program's and discarded, so the host answers
-these requests as usual, also after the completion. The same holds while the microcode is invalid
-for a program whose data was already requested.
+A program (0x02, 0x09, 0x0C) refused this way has all its data requested like any other
+program's, whatever its length, and the host answers these requests as usual. The data is
+discarded, and the program completes only after its last byte has arrived, so its completion
+follows all its DATA_REQ packets. The same holds while the microcode is invalid for a program
+whose data was already requested.
 A target-wide opcode (0x04 to 0x08) for the other LUN of the chip enable is refused the same way,
 because its command would reach the LUN whose sequence is open.
 The row address of a CACHE READ after the first serves only its polls, because the flash reads

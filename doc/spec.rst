@@ -650,10 +650,11 @@ order the descriptors arrived. The rules are:
 * A program starts its data phase only when its job is the oldest and at least one of its
   segments is full. Program data phases therefore run in the order of the program descriptors,
   and a program behind a busy LUN holds back later programs of other LUNs, but no read or erase.
-* A refused program's job keeps its place in the job order, marked so that no later program in
-  its freed slot matches it. When the marked job is the oldest and the data phase before it has
-  ended, the buffer takes its bytes itself and discards them. The channel is not idle until they
-  are gone.
+* A refused program's job keeps its place in the job order, marked, and its segments are still
+  requested. When the marked job is the oldest and the data phase before it has ended, the buffer
+  takes its bytes itself as they arrive and discards them. The program's completion waits until
+  the last of them is gone, so its queue slot stays in use and no two jobs hold one slot, and the
+  channel is not idle until then.
 * A read fills read slots in order. Each slot is announced to the encoder as READ_DATA when its
   last word is written and is freed when its last byte has left. A completion is released only
   after every read segment closed before it has been announced.
@@ -720,10 +721,10 @@ its target.
 While a CACHE READ sequence is open on a LUN, a descriptor of another opcode that reaches the head
 of that LUN is refused, and so is a target-wide descriptor whose partner LUN has a sequence open.
 A refused descriptor completes with status 0x04 in its turn, once its LUN has neither an active
-nor a suspended operation, and is not executed. A program is refused only once all its data has
-been requested, because the request generator then holds its tag and byte count, so its queue
-slot is free again when its completion has left, as for any other descriptor. Its data is
-discarded (Buffer and data requests).
+nor a suspended operation, and is not executed. A program is refused only once the request
+generator has started its job, because a job that has not started is removed when the microcode
+becomes invalid, and its program then completes with 0x03. Its remaining segments are requested
+after the refusal, whatever its length, and its data is discarded (Buffer and data requests).
 
 While the microcode is invalid, the head of a LUN without an active operation completes with
 status 0x03, unless its program data has already been requested, in which case it runs, or is
@@ -1329,10 +1330,11 @@ header at the first edge and raises the read at the second if the reply slot is 
 reply register loads at the third.
 
 The fixes of the four faults add a few registers. ``nsq_desc_queue`` marks each job FIFO entry
-of a refused program and registers the room of its arrival completion queue, on which the packet
-decoder holds a descriptor's last byte. ``nsq_buffer`` keeps a last-segment bit for each program
-slot and a flag for the open data phase, and ``nsq_mbist`` a take stage two cycles behind the
-invalidation. The TAP's MBIST capture gains a selection and no register.
+of a refused program, holds the program's completion until its job has left the FIFO, and
+registers the room of its arrival completion queue, on which the packet decoder holds a
+descriptor's last byte. ``nsq_buffer`` keeps a last-segment bit for each program slot and a flag
+for the open data phase, and ``nsq_mbist`` a take stage two cycles behind the invalidation. The
+TAP's MBIST capture gains a selection and no register.
 
 Revision 2 is laid out anew from synthesis at 8.695 ns with release 1.0's flow, floorplan,
 package, pad ring and die, so every mask is new.

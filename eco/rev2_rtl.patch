@@ -126,7 +126,7 @@
    logic [7:0]       head_started;
    logic [7:0]       head_ready;
    logic [7:0]       head_blocked;
-+  logic [7:0]       head_filling;
++  logic [7:0]       head_unrequested;
    logic [3:0][1:0]  tw_finished;
    logic             cancel_refused;
    logic [7:0]       pop;
@@ -143,7 +143,7 @@
      .head_started(head_started),
      .head_ready(head_ready),
      .head_blocked(head_blocked),
-+    .head_filling(head_filling),
++    .head_unrequested(head_unrequested),
      .pop(pop),
      .tw_finished(tw_finished),
      .done_valid(done_valid),
@@ -161,7 +161,7 @@
      .head_started(head_started),
      .head_ready(head_ready),
      .head_blocked(head_blocked),
-+    .head_filling(head_filling),
++    .head_unrequested(head_unrequested),
      .pop(pop),
      .tw_finished(tw_finished),
      .cancel_valid(cancel_valid),
@@ -300,7 +300,7 @@
    output logic [7:0]       head_started,
    output logic [7:0]       head_ready,
    output logic [7:0]       head_blocked,
-+  output logic [7:0]       head_filling,
++  output logic [7:0]       head_unrequested,
    input  logic [7:0]       pop,
    input  logic [3:0][1:0]  tw_finished,
  
@@ -336,37 +336,35 @@
      assign head_blocked[l] = blocked[lun_head[l][SLOT_BITS-1:0]];
 -    assign head_ready[l] = ~job[lun_head[l][SLOT_BITS-1:0]] | (job_head_valid & (job_head_slot == lun_head[l]) & prog_data_ready);
 +    assign head_ready[l] = ~job[lun_head[l][SLOT_BITS-1:0]] | (job_head_valid & ~job_head_drop & (job_head_slot == lun_head[l]) & prog_data_ready);
-+    assign head_filling[l] = job[lun_head[l][SLOT_BITS-1:0]] & (~started[lun_head[l][SLOT_BITS-1:0]] | (job_fill_started & (job_fill_slot == lun_head[l])));
++    assign head_unrequested[l] = job[lun_head[l][SLOT_BITS-1:0]] & ~started[lun_head[l][SLOT_BITS-1:0]];
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -343,6 +350,9 @@
-       if (job_consumed) begin
+@@ -340,7 +347,7 @@
+       if (job_start) begin
+         started[job_fill_slot[SLOT_BITS-1:0]] <= 1'b1;
+       end
+-      if (job_consumed) begin
++      if (job_pop) begin
          job[job_head_slot[SLOT_BITS-1:0]] <= 1'b0;
        end
-+      if (cancel_valid) begin
-+        job[cancel_slot[SLOT_BITS-1:0]] <= 1'b0;
-+      end
        if (take_done) begin
-         used[done_head_slot[SLOT_BITS-1:0]] <= 1'b0;
-       end
-@@ -364,7 +374,14 @@
+@@ -364,7 +371,13 @@
    assign job_two_planes = (entry_op[job_fill_slot[SLOT_BITS-1:0]] == 4'h9);
  
    assign job_write = ucode_valid & insert & new_prog;
 -  assign job_cons_next = job_cons + (SLOT_BITS+1)'(job_consumed);
 +  assign job_cons_next = job_cons + (SLOT_BITS+1)'(job_pop);
 +
-+  // A program that completes without its data phase is refused only after all its data has
-+  // been requested, so its job stays in the FIFO, marked, and the buffer discards the data
-+  // when the job is the oldest. Its slot is free again at its completion, so a marked job
-+  // never matches a slot.
++  // A refused program's job stays in the FIFO, marked, and the buffer discards its data when
++  // the job is the oldest. The program's job bit stays set until the last byte is gone, and
++  // holds back its completion, so the slot stays in use and no two jobs in the FIFO share one.
 +  assign job_head_drop = job_head_valid & job_fifo_drop[job_cons[SLOT_BITS-1:0]];
 +  assign job_pop = job_consumed | job_dropped;
  
    always_comb begin
      if (!ucode_valid) begin
-@@ -383,9 +400,11 @@
+@@ -383,9 +396,11 @@
    // the running operation's data is ready: its job is the oldest and a segment is full; read_slot
    // is one cycle old, which holds when the data wait executes (descriptor_settled)
    assign data_ok_kept = (job_cons != job_wr_next)
@@ -380,7 +378,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -393,13 +412,13 @@
+@@ -393,13 +408,13 @@
      end else if (flush) begin
        data_ok <= 1'b0;
      end else begin
@@ -396,7 +394,7 @@
    endproperty
  
    assert property (data_ok_registered);
-@@ -414,7 +433,7 @@
+@@ -414,7 +429,7 @@
        job_head_valid <= (job_cons_next != job_wr_next);
        if (job_write & (job_wr[SLOT_BITS-1:0] == job_cons_next[SLOT_BITS-1:0])) begin
          job_head_slot <= free_slot;
@@ -405,7 +403,7 @@
          job_head_slot <= job_after_head;
        end
      end
-@@ -425,6 +444,7 @@
+@@ -425,6 +440,7 @@
        job_wr <= '0;
        job_fill <= '0;
        job_cons <= '0;
@@ -413,12 +411,11 @@
        for (int k = 0; k < FIFO_DEPTH; k++) begin
          job_fifo[k] <= '0;
        end
-@@ -436,6 +456,15 @@
+@@ -436,6 +452,14 @@
        if (job_write) begin
          job_fifo[job_wr[SLOT_BITS-1:0]] <= free_slot;
        end
-+      // a cancel marks every entry of its slot: earlier ones are marked already, and an entry
-+      // outside the FIFO is cleared when written
++      // a refusal marks the entry of its slot; an entry outside the FIFO is cleared when written
 +      for (int k = 0; k < FIFO_DEPTH; k++) begin
 +        if (job_write && job_wr[SLOT_BITS-1:0] == SLOT_BITS'(k)) begin
 +          job_fifo_drop[k] <= 1'b0;
@@ -429,7 +426,19 @@
        job_wr <= job_wr_next;
        if (job_done) begin
          job_fill <= job_fill + 1'b1;
-@@ -534,6 +563,16 @@
+@@ -494,8 +518,9 @@
+ 
+   assert property (done_head_registered);
+ 
+-  // a read completes only after its last data segment has been announced
+-  assign done_eligible = done_nonempty & ((done_lag == 5'd0) | done_lag[4]);
++  // a read completes only after its last data segment has been announced, and a refused
++  // program only after its data has been discarded, which follows its last DATA_REQ
++  assign done_eligible = done_nonempty & ~job[done_head_slot[SLOT_BITS-1:0]] & ((done_lag == 5'd0) | done_lag[4]);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -534,6 +559,16 @@
    assign reject_nonempty = (reject_wr != reject_rd);
    assign reject_room = ((reject_wr - reject_rd) != 3'd4);
  
@@ -446,7 +455,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        reject_wr <= '0;
-@@ -592,6 +631,6 @@
+@@ -592,6 +627,6 @@
    end
  
    assign err_pending = (err_count != 6'd0);
@@ -460,7 +469,7 @@
    input  logic [7:0]       head_started,
    input  logic [7:0]       head_ready,
    input  logic [7:0]       head_blocked,
-+  input  logic [7:0]       head_filling,
++  input  logic [7:0]       head_unrequested,
    output logic [7:0]       pop,
    output logic [3:0][1:0]  tw_finished,
    output logic             cancel_valid,
@@ -469,9 +478,9 @@
      assign can_dispatch[l] = ~active[l] & head_valid[l] & (ucode_valid | head_started[l]) & head_ready[l] & in_turn[l] & ~refuse[l];
      assign can_cancel[l] = ~active[l] & head_valid[l] & ~ucode_valid & ~head_started[l] & in_turn[l];
 -    assign can_refuse[l] = ~active[l] & ~suspended[l] & head_valid[l] & ucode_valid & in_turn[l] & refuse[l];
-+    // a program is refused only after all its data has been requested, and then even while the
++    // a program is refused once its data requests have begun, and then even while the
 +    // microcode is invalid, because it can no longer be cancelled
-+    assign can_refuse[l] = ~active[l] & ~suspended[l] & head_valid[l] & (ucode_valid | head_started[l]) & ~head_filling[l] & in_turn[l] & refuse[l];
++    assign can_refuse[l] = ~active[l] & ~suspended[l] & head_valid[l] & (ucode_valid | head_started[l]) & ~head_unrequested[l] & in_turn[l] & refuse[l];
      assign eligible[l] = (can_suspend[l] | can_resume[l] | can_dispatch[l]) & ~(context_valid & (cur_lun == 3'(l))) & ~cancel_grant[l];
  
      // unknown LUNs start with the shared status poll
