@@ -517,9 +517,12 @@ done, so a capture that reads done 1 holds the final fail bits and may still rea
 
 Every capture after the Update-DR of a request, the first one included (Update-DR,
 Select-DR-Scan, Capture-DR), reads running 1, done 0 and the fail bits clear until the run ends.
-A request while a run is requested or running is ignored, and so is a request within three TCK
-cycles of the previous one, while its handshake is still crossing. An ignored request also reads
-so while its handshake crosses, for about five TCK cycles.
+The flags reach the register through two rising edges of TCK, so a capture from the third rising
+edge after the end reads done 1 and the run's fail bits. This holds also when TCK stops after
+the Update-DR and starts again after the end. A request while a run is requested or running is
+ignored, and so is a request within six TCK cycles of the previous one, while its handshake is
+still crossing. An ignored request reads running 1 and done 0 only in the capture right after its
+Update-DR.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~
@@ -722,7 +725,7 @@ MBIST requested in mid-traffic      Microcode of both channels invalid at once, 
 ``trst_n`` or ``rst_n`` during a    The run stops, done stays 0, SRAM contents are undefined, and the
 run or a request                    microcode stays invalid until a committed load. A request that waits for
                                     idle channels is dropped, with done 0 and the microcode invalid. Whether
-                                    a request still crossing into ``clk``, within three TCK cycles of its
+                                    a request still crossing into ``clk``, within four TCK cycles of its
                                     Update-DR, survives ``rst_n`` is free.
 EXTEST while the core runs          The output pads follow the boundary register, and the core keeps
                                     running with its host receive, DQ and ``slot_id`` inputs held low,

@@ -1161,10 +1161,13 @@ takes 5,133 cycles (44.6 us) from the synchronized request to done, 5,135 from t
 Each macro has its read data registered once and compared in the next cycle, with a fail bit that
 is sticky over the run. Its test data register returns a done bit, a running bit and one fail bit
 per macro. The TAP reads them through a two-flop synchronizer, which can still hold the previous
-run just after a request, so from the Update-DR of a request until its acknowledge has come back
-Capture-DR takes running 1, done 0 and no fail bit instead. The two channels' compare registers
-are identical and must be kept apart in synthesis, so that each collar is placed next to its
-block.
+run just after a request, so from the Update-DR of a request until its acknowledge is seen
+Capture-DR takes running 1, done 0 and no fail bit instead. ``nsq_mbist`` sends the acknowledge
+from a register, a cycle after a request that it takes has raised running and cleared done and
+the fail bits, and two cycles after the synchronized request for one that it ignores. The
+synchronized flags therefore show the request when the TAP sees the acknowledge, however long TCK
+stood still in between. The two channels' compare registers are identical and must be kept
+apart in synthesis, so that each collar is placed next to its block.
 
 Protocol models
 ---------------
@@ -1333,8 +1336,8 @@ The fixes of the four faults add a few registers. ``nsq_desc_queue`` marks each 
 of a refused program, holds the program's completion until its job has left the FIFO, and
 registers the room of its arrival completion queue, on which the packet decoder holds a
 descriptor's last byte. ``nsq_buffer`` keeps a last-segment bit for each program slot and a flag
-for the open data phase, and ``nsq_mbist`` a take stage two cycles behind the invalidation. The
-TAP's MBIST capture gains a selection and no register.
+for the open data phase, and ``nsq_mbist`` a take stage two cycles behind the invalidation and a
+registered acknowledge. The TAP's MBIST capture gains a selection and no register.
 
 Revision 2 is laid out anew from synthesis at 8.695 ns with release 1.0's flow, floorplan,
 package, pad ring and die, so every mask is new.

@@ -494,21 +494,34 @@
  
    logic       write;
    logic       write_bit;
-@@ -84,6 +85,7 @@
+@@ -68,7 +69,6 @@
+     .q(abort_sync)
+   );
+ 
+-  assign tap_ack = request_sync;
+   assign start = request_sync & ~request_seen & (state == S_IDLE);
+ 
+   // march c- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0
+@@ -84,6 +84,8 @@
      if (!rst_n) begin
        state <= S_IDLE;
        request_seen <= 1'b0;
 +      take <= 1'b0;
++      tap_ack <= 1'b0;
        settle <= '0;
        element <= '0;
        address <= '0;
-@@ -95,11 +97,16 @@
+@@ -95,11 +97,20 @@
      end else begin
        request_seen <= request_sync;
        ucode_invalidate <= start;
 +      take <= ucode_invalidate;
        settle <= settle + 1'b1;
  
++      // a taken request is acknowledged a cycle after it shows in the status, so the TAP's
++      // synchronized status already holds it when the acknowledge arrives there
++      tap_ack <= request_sync & request_seen & ~ucode_invalidate & ~take;
++
        case (state)
 +        // the request is taken two cycles after the invalidation, once the valid bits have
 +        // cleared and a choice registered with valid microcode has been dispatched, so the
@@ -520,7 +533,7 @@
              state <= S_WAIT;
              active <= 1'b1;
              done <= 1'b0;
-@@ -157,10 +164,10 @@
+@@ -157,10 +168,10 @@
            end
          end
  
@@ -532,7 +545,7 @@
              done <= ~aborted;
            end
          end
-@@ -223,7 +230,7 @@
+@@ -223,7 +234,7 @@
          read_pipe <= {read_pipe[1:0], (state == S_RUN) & ~write & ~abort_sync};
          expect_pipe <= {expect_pipe[1:0], expect_bit};
          ucode_pipe <= {ucode_pipe[1:0], ~address[8]};
@@ -595,9 +608,9 @@
      .q(status_sync)
    );
  
-+  // until a request's handshake has come back, status_sync may still hold the previous run,
-+  // so a capture reads the request as running with done and the fail bits clear
-+  assign status_capture = (mbist_request | ack_sync) ? 12'b10 : status_sync;
++  // until a request's acknowledge is seen, status_sync may still hold the previous run, so a
++  // capture reads the request as running with done and the fail bits clear
++  assign status_capture = (mbist_request & ~ack_sync) ? 12'b10 : status_sync;
 +
    always_ff @(posedge tck or negedge rst_n) begin
      if (!rst_n) begin

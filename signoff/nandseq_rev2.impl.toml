@@ -129,8 +129,8 @@ reason = "outside pins that the interface calls asynchronous"
 # clock-domain crossings inside the chip
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.active", "u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.u_sync_request.q", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.wr_gray", "u_core.u_tx_fifo.rd_gray", "u_core.u_tx_fifo.wr_gray", "u_tap.mbist_request", "u_tap.tap_reset"]
-reason = "Gray pointers of the two link FIFOs, and the MBIST request, abort and result flags, each bit into a two-flop synchronizer. From the Update-DR of a request until its acknowledge has come back, Capture-DR reads running 1, done 0 and no fail bit in place of the synchronized flags. The flags change together only when a request is taken, inside that time, and at the end of a run, where the fail bits are final three cycles before done rises and running falls a cycle after done. So no capture after a request reads the previous run's verdict, a capture reads done 1 only with the final fail bits, and one at the end of a run may read running and done both 1"
+from = ["u_core.u_mbist.active", "u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.tap_ack", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.wr_gray", "u_core.u_tx_fifo.rd_gray", "u_core.u_tx_fifo.wr_gray", "u_tap.mbist_request", "u_tap.tap_reset"]
+reason = "Gray pointers of the two link FIFOs, and the MBIST request, abort and result flags, each bit into a two-flop synchronizer. From the Update-DR of a request until its acknowledge is seen, Capture-DR reads running 1, done 0 and no fail bit in place of the synchronized flags. The acknowledge is a register that rises a cycle after a taken request has changed the flags, so they change together only when a request is taken, before its acknowledge is seen, and at the end of a run, where the fail bits are final three cycles before done rises and running falls a cycle after done. So no capture after a request reads the previous run's verdict, a capture reads done 1 only with the final fail bits, and one at the end of a run may read running and done both 1"
 
 [[crossing]]
 scheme = "qualified"
