@@ -517,9 +517,12 @@ done, so a capture that reads done 1 holds the final fail bits and may still rea
 
 Every capture after the Update-DR of a request, the first one included (Update-DR,
 Select-DR-Scan, Capture-DR), reads running 1, done 0 and the fail bits clear until the run ends.
-A request while a run is requested or running is ignored, and so is a request within three TCK
-cycles of the previous one, while its handshake is still crossing. An ignored request also reads
-so while its handshake crosses, for about five TCK cycles.
+The flags reach the register through two rising edges of TCK, so a capture from the third rising
+edge after the end reads done 1 and the run's fail bits. This holds also when TCK stops after
+the Update-DR and starts again after the end. A request while a run is requested or running is
+ignored, and so is a request within six TCK cycles of the previous one, while its handshake is
+still crossing. An ignored request reads running 1 and done 0 only in the capture right after its
+Update-DR.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~
@@ -657,10 +660,11 @@ A cache sequence on a LUN runs from a CACHE READ to the next CACHE READ of that 
 set. A CACHE READ with flag [3] set and no open sequence is a sequence of one, which ends with 3Fh.
 While a sequence is open, another opcode for the LUN, met as its head, completes with status 0x04
 in its turn, once the LUN has neither an active nor a suspended operation, and is not executed.
-A program (0x02, 0x09, 0x0C) refused this way completes only once all its data has been
-requested. Its data is requested like any other program's and discarded, so the host answers
-these requests as usual, also after the completion. The same holds while the microcode is invalid
-for a program whose data was already requested.
+A program (0x02, 0x09, 0x0C) refused this way has all its data requested like any other
+program's, whatever its length, and the host answers these requests as usual. The data is
+discarded, and the program completes only after its last byte has arrived, so its completion
+follows all its DATA_REQ packets. The same holds while the microcode is invalid for a program
+whose data was already requested.
 A target-wide opcode (0x04 to 0x08) for the other LUN of the chip enable is refused the same way,
 because its command would reach the LUN whose sequence is open.
 The row address of a CACHE READ after the first serves only its polls, because the flash reads
@@ -723,7 +727,7 @@ run or a request                    microcode stays invalid until a committed lo
                                     idle channels is dropped, with done 0 and the microcode invalid. A
                                     request that ``trst_n`` meets before it has crossed into ``clk`` is
                                     dropped with no effect: done, the fail bits and the microcode stay as
-                                    they were. Whether a request still crossing into ``clk``, within three
+                                    they were. Whether a request still crossing into ``clk``, within four
                                     TCK cycles of its Update-DR, survives ``rst_n`` is free.
 EXTEST while the core runs          The output pads follow the boundary register, and the core keeps
                                     running with its host receive, DQ and ``slot_id`` inputs held low,
