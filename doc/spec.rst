@@ -1369,6 +1369,7 @@ BSDL description          ``doc/nandseq.bsd`` ``doc/nandseq_rev2.bsd`` ``doc/nan
 layout                    from synthesis at   from synthesis at        from synthesis at 8.0 ns,
                           8.695 ns            8.695 ns, every mask new every mask new
 SRAM capture registers    left to the placer  as release 1.0           in a strip at the pins
+RE#, DQ capture registers left to the placer  in boxes by their pads   in boxes by their pads
 ========================= =================== ======================== =========================
 
 The RTL is release 1.0's with revision 2's patch in ``eco/`` and the grade's patch in
