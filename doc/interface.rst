@@ -396,13 +396,14 @@ and a poll gap of 17. They also meet mode 0 at any longer period. The grade has 
 and IDCODE, so a host tells it apart by the reset value of TIMING0, read before the first write
 to TIMING0.
 
-Before its first descriptor, a host of release 1.0, revision 2 or the 16 KB derivative writes
-TIMING0 = 0x00076766 on each channel, that is RE# low for 7 cycles and capture at cycle 7, with
-the other fields as reset, since every status poll and read captures DQ by TIMING0. The reset
-value captures at cycle 6, which misses DQ setup at the slow corner on revision 2 and the
-derivative and keeps 0.04 ns on release 1.0 only with a flash that drives DQ as hard as a 16 mA
-pad. The word 0x00076766 keeps 5.8 ns or more with any driver that the specification considers.
-The speed grade's reset value already captures at cycle 7.
+The reset value of TIMING0 on release 1.0, revision 2 and the 16 KB derivative captures DQ at
+cycle 6. It meets DQ setup at the slow corner on each of them with a flash that drives DQ as hard
+as a 16 mA pad, by 0.04 ns on release 1.0 and by 0.17 and 0.26 ns on revision 2 and the
+derivative. A host whose flash drives DQ more weakly writes TIMING0 = 0x00076766 on each channel
+before its first descriptor, that is RE# low for 7 cycles and capture at cycle 7, with the other
+fields as reset, since every status poll and read captures DQ by TIMING0. That word keeps 5.8 ns
+or more with any driver that the specification considers. The speed grade's reset value already
+captures at cycle 7.
 
 A host computes the words for its part's clock by the rule of the specification: each field is
 its bound in ns divided by the ``clk`` period and rounded up, and phases take at least two cycles.

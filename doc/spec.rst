@@ -454,13 +454,13 @@ edge bind. At the fast corner the hold side binds and at the slow corner the set
 Term (ns)                           Revision 2,    Revision 2,    125 MHz grade, 125 MHz grade,
                                     hold, fast     setup, slow    hold, fast     setup, slow
 =================================== ============== ============== ============== ==============
-R, clock pin to RE# pad output      2.469 (rise)   6.175 (fall)   2.327 (rise)   6.051 (fall)
-of it the output pad                1.845          4.327          1.811          4.295
-P, input pad                        0.073 (rise)   2.809 (fall)   0.071 (rise)   2.777 (fall)
-d, pad to capture register          0.165          0.477          0.174          0.442
-s, clock skew                       0.041          0.069          0.038          0.080
-u, register and uncertainty         -0.050         0.600          -0.050         0.583
-bit                                 ch0_dq[3]      ch0_dq[1]      ch1_dq[3]      ch0_dq[0]
+R, clock pin to RE# pad output      2.368 (rise)   6.016 (fall)   2.292 (rise)   5.756 (fall)
+of it the output pad                1.806          4.321          1.781          4.289
+P, input pad                        0.055 (rise)   2.802 (fall)   0.065 (rise)   2.739 (fall)
+d, pad to capture register          0.174          0.576          0.153          0.560
+s, clock skew                       0.040          0.015          0.015          0.011
+u, register and uncertainty         -0.049         0.594          -0.050         0.582
+bit                                 ch0_dq[3]      ch1_dq[5]      ch0_dq[6]      ch1_dq[7]
 =================================== ============== ============== ============== ==============
 
 The input pad's rising arc is 0.05 to 0.09 ns at the fast corner and binds the hold side. Its
@@ -472,29 +472,39 @@ into that load, so the check drives DQ from the kit's 16 mA output pad (sg13g2_I
 board-strength driver, which gives a 3.7 ns edge and the arcs above. ``DQ_DRIVER=constraints``
 keeps the constraints' driver.
 
+Left to the placer, the RE# register and its inverter followed the channel logic up to 720 um
+from the pad, and the capture registers lay up to 1,000 um from the DQ pads. The layouts of
+revision 2, the grade and the derivative therefore hold each channel's RE# register, the cells
+between it and the pad, and each bit's isolation gate, multiplexer and capture register in boxes
+by their pads (``flow/io_registers.tcl``), and their flow constraints time the two inner parts of
+the round trip as path delays (``flow/dq_capture_flow.sdc``): the RE# register to the pad's input
+at most 1.45 ns at the slow corner and at least 0.55 ns at the fast corner, and each pad's output
+to its capture register at most 0.85 ns with the setup time and at least 0.28 ns with the hold
+time. The grade takes floors of 0.50 and 0.25 ns, since its setup side at 8.0 ns has less room.
+
 The margins of the mode 3 capture, RE# low 2 and c = 4, are these. Each row is the run
-``make dq-capture DQ_VIEWS=V DQ_NAME=N DQ_PERIOD=T`` with the views V of release 1.0
-(``build/nandseq/handoff_eco``, N = rel10), of revision 2 (``build/nandseq/handoff_rev2``,
-N = rev2, the target's default) and of the 125 MHz grade (``build/nandseq_125/handoff_eco``,
-N = g125).
+``make dq-capture DQ_VIEWS=V DQ_NAME=N DQ_PERIOD=T`` with the hand-off views V of release 1.0
+(``build/nandseq/handoff_eco``), revision 2 (``build/rev2/handoff_eco``, the target's default),
+the 125 MHz grade (``build/nandseq_125/handoff_eco``) and the 16 KB derivative
+(``build/nandseq_16k/handoff_eco``).
 
 =============================== ========== ============= ============= ============= ============
 Views                           T          Hold, fast    Setup, slow   Verdict       Edge c
 =============================== ========== ============= ============= ============= ============
 release 1.0                     8.695 ns   +0.327 ns     +2.651 ns     passes        4 (34.78 ns)
-revision 2                      8.695 ns   +0.327 ns     +2.651 ns     passes        4 (34.78 ns)
-release 1.0, revision 2         8.0 ns     +1.717 ns     -0.129 ns     fails         4 (32.0 ns)
-125 MHz grade                   8.0 ns     +1.584 ns     +0.067 ns     passes        4 (32.0 ns)
-125 MHz grade                   8.695 ns   +0.194 ns     +2.847 ns     passes        4 (34.78 ns)
+release 1.0                     8.0 ns     +1.717 ns     -0.129 ns     fails         4 (32.0 ns)
+revision 2                      8.695 ns   +0.215 ns     +2.777 ns     passes        4 (34.78 ns)
+125 MHz grade                   8.0 ns     +1.545 ns     +0.352 ns     passes        4 (32.0 ns)
+125 MHz grade                   8.695 ns   +0.155 ns     +3.132 ns     passes        4 (34.78 ns)
+16 KB derivative                8.695 ns   +0.172 ns     +2.866 ns     passes        4 (34.78 ns)
 =============================== ========== ============= ============= ============= ============
 
 The typical corner meets both sides in every case. With the constraints' driver the setup side
-misses at the slow corner: -0.218 ns for release 1.0 and revision 2 at 8.695 ns and -2.802 ns for
-the grade at 8.0 ns. The grade's own layout meets 8.0 ns where release 1.0's misses by 0.129 ns,
-because its RE# path and capture paths are 0.16 ns shorter at the slow corner, but its setup
-margin of 0.067 ns at 8.0 ns rests on the flash driving DQ at least as hard as a 16 mA pad. The
-hold side is met in every case, so the DQ inputs need no delay for hold, and delay cells would
-only take from that setup margin. A longer RE# low phase is no remedy, since a mode 3 transfer
+misses at the slow corner: -0.218 ns for release 1.0, -0.092 ns for revision 2 and -0.003 ns for
+the derivative at 8.695 ns, and -2.518 ns for the grade at 8.0 ns, so the setup margins rest on
+the flash driving DQ at least as hard as a 16 mA pad. Release 1.0's layout misses 8.0 ns by 0.129
+ns. The hold side is met in every case, by 0.155 ns or more, and the flow's floors keep it so, so
+the DQ inputs need no delay cells, which would only take from the setup margin. A longer RE# low phase is no remedy, since a mode 3 transfer
 takes four cycles.
 
 In mode 0, c is the end of the RE# low phase and tRHOH is 0, so the hold side keeps
@@ -508,22 +518,22 @@ values are these, from the runs of the mode 3 table.
 Views                           T          TIMING0, c       Hold, fast    Setup, slow   Verdict
 =============================== ========== ================ ============= ============= =========
 release 1.0                     8.695 ns   0x00066666, 6    +2.717 ns     +0.041 ns     passes
-revision 2                      8.695 ns   0x00066666, 6    +2.620 ns     -0.210 ns     fails
-16 KB derivative                8.695 ns   0x00066666, 6    +2.649 ns     -0.089 ns     fails
-125 MHz grade                   8.0 ns     0x00076767, 7    +2.584 ns     +4.067 ns     passes
-125 MHz grade                   8.695 ns   0x00076767, 7    +2.584 ns     +8.932 ns     passes
+revision 2                      8.695 ns   0x00066666, 6    +2.605 ns     +0.167 ns     passes
+16 KB derivative                8.695 ns   0x00066666, 6    +2.562 ns     +0.256 ns     passes
+125 MHz grade                   8.0 ns     0x00076767, 7    +2.545 ns     +4.352 ns     passes
+125 MHz grade                   8.695 ns   0x00076767, 7    +2.545 ns     +9.217 ns     passes
 release 1.0                     8.695 ns   0x00076766, 7    +2.717 ns     +8.736 ns     passes
-revision 2                      8.695 ns   0x00076766, 7    +2.620 ns     +8.485 ns     passes
-16 KB derivative                8.695 ns   0x00076766, 7    +2.649 ns     +8.606 ns     passes
+revision 2                      8.695 ns   0x00076766, 7    +2.605 ns     +8.862 ns     passes
+16 KB derivative                8.695 ns   0x00076766, 7    +2.562 ns     +8.951 ns     passes
 =============================== ========== ================ ============= ============= =========
 
-With the constraints' driver the reset value of release 1.0 misses setup by 2.828 ns, so its 41
-ps rest on the flash driving DQ as hard as a 16 mA pad, and the layouts of revision 2 and the
-derivative, which leave the DQ capture registers to the placer, miss even with that driver. The
-host therefore writes TIMING0 = 0x00076766 (RE# low 7 cycles, capture at cycle 7) on those parts
-before its first descriptor, as the interface specification says, which keeps +8.485 ns or more,
-and +5.867 ns with the constraints' driver on release 1.0. The grade's reset value captures at cycle 7 and keeps +4.067 ns at 8.0 ns, and +1.198 ns
-with the constraints' driver.
+The reset values meet mode 0 on every part with the flash driving DQ as hard as a 16 mA pad. With
+the constraints' driver the reset value misses setup by 2.828 ns on release 1.0, 2.702 ns on
+revision 2 and 2.613 ns on the derivative, so a host whose flash drives DQ more weakly than a
+16 mA pad writes TIMING0 = 0x00076766 (RE# low 7 cycles, capture at cycle 7) on those parts
+before its first descriptor, as the interface specification says. That word keeps +8.736 ns or
+more, and +5.867 ns or more with the constraints' driver. The grade's reset value captures at
+cycle 7 and keeps +4.352 ns at 8.0 ns, and +1.482 ns with the constraints' driver.
 
 The rule's 9.1 ns for the round trip and setup was a budget. Measured at the slow corner, the
 round trip with setup, c x T - tREA less the setup margin, is 12.13 ns on release 1.0's and
@@ -991,11 +1001,11 @@ flash outputs (two cycles)      17.39 - 0.261 - 3.9 = 13.2 ns for 3.5 ns inserti
 flash inputs (two cycles)       17.39 - 0.261 - 4.3 = 12.8 ns for the input pad and wire
 flash input hold                input delay 0 against the fast-corner insertion, met by the
                                 input pad and the path to the register, with no delay cells
-DQ capture in mode 3            measured on the views (DQ capture point): +2.400 ns setup at the
-                                slow corner and +0.230 ns hold at the fast corner at 8.695 ns on
+DQ capture in mode 3            measured on the views (DQ capture point): +2.777 ns setup at the
+                                slow corner and +0.215 ns hold at the fast corner at 8.695 ns on
                                 revision 2, +2.651 and +0.327 ns on release 1.0
-DQ capture in mode 0            measured on the views: +8.485 ns setup with the host's word
-                                0x00076766 on revision 2, -0.210 ns with the reset value, +2.620 ns
+DQ capture in mode 0            measured on the views: +0.167 ns setup with the reset value on
+                                revision 2, +8.862 ns with the host's word 0x00076766, +2.605 ns
                                 hold
 host receive                    10 - 0.3 - 4.5 = 5.2 ns plus the local ``host_rx_clk`` insertion.
                                 The hold check, input delay 0 against that insertion, is met by
@@ -1513,8 +1523,8 @@ derivative to 20 to 45 um from the pad edges and 70 to 100 um from the side edge
 corridor of at least 200 um. Each spare group carries a second scan flop in the row beside it,
 since the blocks leave fewer places for groups than release 1.0's floorplan.
 
-The derivative keeps revision 2's reset values of TIMING0 to TIMING2, so a host writes TIMING0 =
-0x00076766 before its first descriptor, as on release 1.0 and revision 2 (DQ capture point).
+The derivative keeps revision 2's reset values of TIMING0 to TIMING2, whose mode 0 capture meets
+the DQ capture check on its layout (DQ capture point).
 
 Synthesis of the derivative (``make d16k-synth``) gives 37,548 instances with 7,762 registers,
 against 34,001 and 7,189 for revision 2 by the same synthesis (``make rev2-synth``). Without pads,
