@@ -1044,7 +1044,7 @@ flash outputs (two cycles)      16.0 - 0.24 - 3.9 = 11.86 ns for 3.5 ns insertio
                                 output and a 4.3 ns pad at 10 pF
 flash inputs (two cycles)       16.0 - 0.24 - 4.3 = 11.46 ns for the input pad and wire
 flash input hold                as at 8.695 ns
-DQ capture, modes 3 and 0      DQ capture point gives the margins at 8.0 ns, which must be met,
+DQ capture, modes 3 and 0       DQ capture point gives the margins at 8.0 ns, which must be met,
                                 and at 8.695 ns, at which a grade part may also run
 host link and JTAG              as at 8.695 ns, since ``host_rx_clk`` and ``tck`` are unchanged.
                                 TDO stays limited by its pad at a 20 MHz TCK
