@@ -11,3 +11,6 @@ export CAPTURE_DEPTH = 30
 # each channel's RE# register and DQ capture registers in a box by their pads, as revision 2's
 export IO_REGISTER_BOXES = 0 re 1330 2215 1560 2294 0 dq0-7 1780 2000 2120 2294 \
   1 re 2215 1100 2294 1330 1 dq0-7 2215 500 2294 1100
+
+# the routed timer of the derivative, so that the ECO repairs what the sign-off reads
+include $(NSQ_ROOT)/flow/timer_16k.mk

@@ -11,3 +11,6 @@ export POST_CTS_TCL = $(NSQ_ROOT)/flow/cts_post_rev2.tcl
 export PRE_GLOBAL_PLACE_TCL = $(NSQ_ROOT)/flow/regions_rev2.tcl
 export IO_REGISTER_BOXES = 0 re 1330 2215 1560 2294 0 dq0-7 1780 2000 2120 2294 \
   1 re 2215 1100 2294 1330 1 dq0-7 2215 500 2294 1100
+
+# the routed timer of the derivative, so that the ECO repairs what the sign-off reads
+include $(NSQ_ROOT)/flow/timer_16k.mk
