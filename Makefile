@@ -341,10 +341,12 @@ density: $(NSQ_BUILD)/nandseq.gds
 # synthesis at 8.695 ns in build/rev2 by the stages above with release 1.0's flow configuration,
 # floorplan and pad ring (flow/config_rev2.mk). make rev2-STAGE runs STAGE for it: rev2-synth, rev2-floorplan,
 # rev2-place, ..., rev2-eco, rev2-gds, rev2-picture, rev2-handoff, rev2-check, rev2-early.
+# Its ECO holds the decap cells as the derivative's does, since the boxes of the RE# and DQ
+# capture registers are regions whose rows the legalizer otherwise counts the decap against.
 # The metal-only ECO that made revision 2 on release 1.0's database before (flow/eco_rev2.tcl and
 # its parts) is no longer built; the README names the commit at which it runs.
 REV2_VARS = BUILD=$(REV2) DESIGN_JSON=$(REV2_SRC)/design.json RTL_FILES="$(REV2_RTL_FILES)" \
-  FLOW_CONFIG=flow/config_rev2.mk FLOW_SDC=flow/nandseq_rev2_flow.sdc FLOW_EXTRA_INPUTS="flow/dq_capture_flow.sdc flow/cts_post_rev2.tcl flow/regions_rev2.tcl flow/io_registers.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
+  FLOW_CONFIG=flow/config_rev2.mk FLOW_SDC=flow/nandseq_rev2_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FLOW_EXTRA_INPUTS="flow/dq_capture_flow.sdc flow/cts_post_rev2.tcl flow/regions_rev2.tcl flow/io_registers.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
   SIGNOFF_CONFIG=signoff/nandseq_rev2.toml HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd
 
 .PHONY: rev2-src dq-capture dq-capture-case
