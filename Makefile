@@ -546,7 +546,8 @@ signoff-releases: gds rev2-gds
 # at 8.0 ns in their design description, laid out anew from synthesis in build/nandseq_125 by the
 # stages above with the grade's flow configuration and constraints. make g125-STAGE runs STAGE for
 # the grade: g125-synth, g125-floorplan, g125-place, ..., g125-eco, g125-gds, g125-picture,
-# g125-handoff, g125-check, g125-layout-check, g125-early.
+# g125-handoff, g125-check, g125-layout-check, g125-early. Its ECO holds the decap cells in place,
+# as revision 2's and the derivative's do.
 G125 = build/nandseq_125
 G125_SRC = $(G125)/src
 G125_STAMPS = $(abspath $(G125))/stamps
@@ -554,7 +555,7 @@ G125_PATCHES = $(REV2_PATCHES) grade125/g125_rtl.patch
 G125_RTL_FILES = $(patsubst rtl/%,$(G125_SRC)/rtl/%,$(RTL_FILES))
 G125_RESULTS = $(abspath $(G125))/flow/results/ihp-sg13g2/nandseq/eco
 G125_VARS = BUILD=$(G125) DESIGN_JSON=$(G125_SRC)/design.json RTL_FILES="$(G125_RTL_FILES)" \
-  FLOW_CONFIG=flow/config_125.mk FLOW_SDC=flow/nandseq_125_flow.sdc FUNC_SDC=constraints/nandseq_125_func.sdc \
+  FLOW_CONFIG=flow/config_125.mk FLOW_SDC=flow/nandseq_125_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FUNC_SDC=constraints/nandseq_125_func.sdc \
   FLOW_EXTRA_INPUTS="flow/regions_125.tcl flow/io_registers.tcl flow/dq_capture_flow.sdc flow/timer_16k.mk scripts/scale_rcx_rules.py" MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd FLOORPLAN_LIMITS=signoff/nandseq_125.limits.toml \
   FLOORPLAN_BAD=tests/cases/floorplan_bad_125.mk:capture.registers.in.the.10.um.strip
