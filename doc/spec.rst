@@ -496,13 +496,13 @@ release 1.0                     8.0 ns     +1.717 ns     -0.129 ns     fails    
 revision 2                      8.695 ns   +0.215 ns     +2.777 ns     passes        4 (34.78 ns)
 125 MHz grade                   8.0 ns     +1.545 ns     +0.352 ns     passes        4 (32.0 ns)
 125 MHz grade                   8.695 ns   +0.155 ns     +3.132 ns     passes        4 (34.78 ns)
-16 KB derivative                8.695 ns   +0.172 ns     +2.866 ns     passes        4 (34.78 ns)
+16 KB derivative                8.695 ns   +0.169 ns     +2.872 ns     passes        4 (34.78 ns)
 =============================== ========== ============= ============= ============= ============
 
 The typical corner meets both sides in every case. With the constraints' driver the setup side
-misses at the slow corner: -0.218 ns for release 1.0, -0.092 ns for revision 2 and -0.003 ns for
-the derivative at 8.695 ns, and -2.518 ns for the grade at 8.0 ns, so the setup margins rest on
-the flash driving DQ at least as hard as a 16 mA pad. Release 1.0's layout misses 8.0 ns by 0.129
+misses at the slow corner, except on the derivative (+0.002 ns): -0.218 ns for release 1.0 and
+-0.092 ns for revision 2 at 8.695 ns, and -2.518 ns for the grade at 8.0 ns, so the setup margins
+rest on the flash driving DQ at least as hard as a 16 mA pad. Release 1.0's layout misses 8.0 ns by 0.129
 ns. The hold side is met in every case, by 0.155 ns or more, and the flow's floors keep it so, so
 the DQ inputs need no delay cells, which would only take from the setup margin. A longer RE# low phase is no remedy, since a mode 3 transfer
 takes four cycles.
@@ -519,17 +519,17 @@ Views                           T          TIMING0, c       Hold, fast    Setup,
 =============================== ========== ================ ============= ============= =========
 release 1.0                     8.695 ns   0x00066666, 6    +2.717 ns     +0.041 ns     passes
 revision 2                      8.695 ns   0x00066666, 6    +2.605 ns     +0.167 ns     passes
-16 KB derivative                8.695 ns   0x00066666, 6    +2.562 ns     +0.256 ns     passes
+16 KB derivative                8.695 ns   0x00066666, 6    +2.559 ns     +0.262 ns     passes
 125 MHz grade                   8.0 ns     0x00076767, 7    +2.545 ns     +4.352 ns     passes
 125 MHz grade                   8.695 ns   0x00076767, 7    +2.545 ns     +9.217 ns     passes
 release 1.0                     8.695 ns   0x00076766, 7    +2.717 ns     +8.736 ns     passes
 revision 2                      8.695 ns   0x00076766, 7    +2.605 ns     +8.862 ns     passes
-16 KB derivative                8.695 ns   0x00076766, 7    +2.562 ns     +8.951 ns     passes
+16 KB derivative                8.695 ns   0x00076766, 7    +2.559 ns     +8.957 ns     passes
 =============================== ========== ================ ============= ============= =========
 
 The reset values meet mode 0 on every part with the flash driving DQ as hard as a 16 mA pad. With
 the constraints' driver the reset value misses setup by 2.828 ns on release 1.0, 2.702 ns on
-revision 2 and 2.613 ns on the derivative, so a host whose flash drives DQ more weakly than a
+revision 2 and 2.608 ns on the derivative, so a host whose flash drives DQ more weakly than a
 16 mA pad writes TIMING0 = 0x00076766 (RE# low 7 cycles, capture at cycle 7) on those parts
 before its first descriptor, as the interface specification says. That word keeps +8.736 ns or
 more, and +5.867 ns or more with the constraints' driver. The grade's reset value captures at

@@ -629,6 +629,24 @@ folder.
      - -
      - 0; 0 with the extra rules on the derivative
      - 860,274 um2 of cells (derivative)
+   * - DQ capture boxes and path delays, trials (`corrections release 1.6`_)
+     - 83cee2c
+     - ``make g125-handoff``, ``d16k-handoff``, ``rev2-handoff`` at 4 threads; ``make dq-capture``
+     - +0.115 to +0.554 DQ setup; +0.005 to +0.216 DQ hold
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - release 1.6 sign-off (`release 1.6 sign-off`_)
+     - f7a88fc, 623e225
+     - ``make signoff --record`` (release 1.0, derivative), then revision 2 and the grade again: SIGNOFF OPEN, 27, 28, 27 and 27 passed
+     - -2.515 to -2.501 (tdo); +0.382, +0.036, +0.113 and +0.058 clk
+     - -2.52
+     - +0.046, +0.027, +0.046, +0.032
+     - -
+     - 0; 0 with the extra rules on the derivative
+     - 865,296 um2 of cells (derivative)
 
 Records
 -------
@@ -667,6 +685,8 @@ Records
 .. _sign-off 16k: nandseq_16k.rst
 .. _corrections rev2: corrections_rev2.rst
 .. _release 1.5 sign-off: signoff_release15.rst
+.. _corrections release 1.6: corrections_release16.rst
+.. _release 1.6 sign-off: signoff_release16.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -719,3 +739,8 @@ Records
   tests that failed before, revision 2's new layout with its two fixes, and the mutants
 * `release 1.5 sign-off`_: the release 1.5 run of all four configurations on the new layouts,
   the own checks of each, and the kit's extra DRC rules on revision 2 and the grade
+* `corrections release 1.6`_: the refused programs of any length, the MBIST capture after a TCK
+  stop, the DQ capture of the new layouts with the trials that placed and constrained the RE# and
+  capture registers, and the tests that failed before
+* `release 1.6 sign-off`_: the release 1.6 run in two parts, revision 2's first sign-off and the
+  routed timer and ECO that revision 2 and the grade took, and the own checks of each
