@@ -122,11 +122,17 @@ BSDL checks, the hand-off views of release 1.0, revision 2, the grade and the de
 their checks (26 each), the SRAM timing of revision 2, the grade and the derivative, and the
 floorplan checks with their failing cases passed.
 
+The kit's extra DRC rules passed on revision 2's and the grade's GDS of the run, each with
+``signoff run signoff/NAME_extra.toml --only drc --out build/so/NAME_extra -j 6`` in the same
+checkout after the run: 0 markers, in 3,088 s and 3,131 s. The 1,212 markers inside the kit's
+I/O cells, where a bond pad meets its cell, are not counted, as in every earlier run.
+
+Continuous integration, ``.ci/run`` with ``env -i PATH=$PATH CPUS=12-14`` on a clean clone of
+cc52408 (this record's first commit), passed 22 of 22 steps in 1,569 s on three CPUs.
+
 Not run
 -------
 
-* The kit's extra DRC rules on revision 2's and the grade's GDS: running with ``--only drc`` on the run's GDS, in the same checkout, when this record was
-  written.
 * The derivative's sign-off command ran without ``refused_late_data``, which commit d40f97a added
   after f7a88fc. Its twelve runs with that test passed in the working tree, on the derivative's
   RTL of this release, outside the run.

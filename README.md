@@ -126,9 +126,9 @@ by 0.167 ns (mode 3 hold +0.215 ns), the derivative by 0.262 ns (+0.169 ns), and
 before their first descriptor when the flash drives DQ as hard as a 16 mA pad. Beyond the listed
 DQ pad load and the `tool:` row, every own check and case passed. Revision 2's register setup
 margin is the smallest of the four (+0.036 ns at `lun_head` to `switch_addr`, slow corner).
-The kit's extra DRC rules on revision 2's and the grade's new GDS and continuous integration on the
-release's commit were running when this section was written; runs/signoff_release16.rst gives
-their outcome.
+The kit's extra DRC rules passed on every new GDS: in the run on the derivative, and with `--only
+drc` on revision 2's and the grade's GDS of the run. Continuous integration (.ci/run with an empty
+environment on a clean clone of cc52408) passed 22 of 22 steps in 1,569 s on three CPUs.
 
 ## Release 1.5
 
@@ -295,7 +295,7 @@ and 125 C with 5% OCV and 0.24 ns of setup uncertainty.
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
 | Spare cells, decap | 2%, 250 um; half the free rows | 2.09%, 166.6 um; 60.0% | met | checks |
 | DRC, LVS | no marker; clean | 0 markers; 24 of 24 items | met | release |
-| The kit's extra DRC rules | no marker | running on the release run's GDS (runs/signoff_release16.rst) | not yet judged | own --only drc run |
+| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release16.rst) | met | own --only drc run |
 | Testbench, gate simulation, mutants, coverage | every run at 8.0 ns | 17 of 17 and `mbist_race`; 24 of 24; 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
 | Four-state runs, MBIST defect runs | every run | 12 of 12 with no assertion failure; 24 of 24 on both netlists | met | checks |
 | Status-poll loop | at most 6 cycles | at most 6 in eleven runs; a copy with one more fetch cycle fails | met | checks |
@@ -387,7 +387,7 @@ corner is 1.08 V and 125 C with 5% OCV.
 | Spare-cell groups | 2% of cell area, every cell within 250 um | 2.09%, 166.6 um | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
 | Seal ring, metal fill, DRC without waiver | no marker | 0 markers | met | release |
-| The kit's extra DRC rules | no marker | running on the release run's GDS (runs/signoff_release16.rst) | not yet judged | own --only drc run |
+| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release16.rst) | met | own --only drc run |
 | LVS on the final GDS | clean | 24 of 24 items | met | release |
 | Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass | met | release |
 | Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL, `mbist_race` passes (`make rev2-race`); 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
