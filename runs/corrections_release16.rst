@@ -84,7 +84,7 @@ a probe on channel 1's job FIFO read nine jobs in it at 996,183 ns; on the deriv
 programs are 812 bytes, two segments each, so that both take its four open requests.
 
 The scoreboard now fails a DATA_REQ that follows its tag's completion, and a program that
-completes with 0x04 before all its data was requested. Input B of the defect report (the PROGRAM
+completes with 0x04 before all its data was requested. Input B as first set up (the PROGRAM
 sent after two more segments have been read) passed on the old sources in mode 3, since its
 completion then waited for read segments not yet announced; the test sends the PROGRAM once the
 second segment has closed, while host_tx_ready is still low, which is where the old logic let the
