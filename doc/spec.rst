@@ -1345,7 +1345,10 @@ reply register loads at the third.
 The fixes of the four faults add a few registers. ``nsq_desc_queue`` marks each job FIFO entry
 of a refused program, holds the program's completion until its job has left the FIFO, and
 registers the room of its arrival completion queue, on which the packet decoder holds a
-descriptor's last byte. ``nsq_buffer`` keeps a last-segment bit for each program slot and a flag
+descriptor's last byte. Each entry of its completion FIFO keeps a bit that is set once the count
+of announced read segments has reached the entry's mark. A completion held behind a refused
+program can see a read of another LUN announce more segments than the five-bit difference can
+count, and the bit keeps that entry released. ``nsq_buffer`` keeps a last-segment bit for each program slot and a flag
 for the open data phase, and ``nsq_mbist`` a take stage two cycles behind the invalidation and a
 registered acknowledge. The TAP's MBIST capture gains a selection and no register.
 
@@ -1452,7 +1455,9 @@ mark, judged by the sign of the six-bit difference. Up to sixteen segments can b
 yet announced, for example when a read fills the whole read ring while the host holds the
 transmit side and the event register is taken by another event. A five-bit difference reads
 sixteen ahead as behind and releases the read's completion before its READ_DATA packets, so the
-marks and both counts have six bits.
+marks and both counts have six bits. As in revision 2, each entry keeps a bit once its mark has been
+reached, so a completion held behind a refused program stays released while a long read of
+another LUN announces more than 32 segments.
 
 MBIST runs March C- over 1,024 addresses with a 10-bit counter: 10 operations a word, 10,240
 cycles for the banks, with each microcode SRAM selected only for addresses below 256. The BIST

@@ -314,7 +314,28 @@
  
    output logic         empty
  );
-@@ -145,6 +149,7 @@
+@@ -109,6 +113,8 @@
+   logic [3:0]  done_fifo_slot [FIFO_DEPTH];
+   logic [2:0]  done_fifo_status [FIFO_DEPTH];
+   logic [4:0]  done_fifo_mark [FIFO_DEPTH];
++  logic [FIFO_DEPTH-1:0] done_fifo_reached;
++  logic [FIFO_DEPTH-1:0] mark_reached;
+   logic [SLOT_BITS:0] done_wr;
+   logic [SLOT_BITS:0] done_rd;
+   logic        done_nonempty;
+@@ -120,9 +126,11 @@
+   /* verilator lint_on UNUSEDSIGNAL */
+   logic [2:0]  done_head_status;
+   logic [4:0]  done_head_mark;
++  logic        done_head_reached;
+   logic [3:0]  head_slot_next [2];
+   logic [2:0]  head_status_next [2];
+   logic [4:0]  head_mark_next [2];
++  logic        head_reached_next [2];
+   logic        take_done;
+   logic        take_reject;
+ 
+@@ -145,6 +153,7 @@
  
    // data job FIFO
    logic [3:0]  job_fifo [FIFO_DEPTH];
@@ -322,7 +343,7 @@
    logic [SLOT_BITS:0] job_wr;
    logic [SLOT_BITS:0] job_fill;
    logic [SLOT_BITS:0] job_cons;
-@@ -156,6 +161,7 @@
+@@ -156,6 +165,7 @@
    logic [3:0]  job_after_head;
    logic        data_ok_kept;
    logic        data_ok_consumed;
@@ -330,7 +351,7 @@
  
    // first free entry
    always_comb begin
-@@ -272,7 +278,8 @@
+@@ -272,7 +282,8 @@
      assign head_op[l] = entry_op[lun_head[l][SLOT_BITS-1:0]];
      assign head_started[l] = started[lun_head[l][SLOT_BITS-1:0]];
      assign head_blocked[l] = blocked[lun_head[l][SLOT_BITS-1:0]];
@@ -340,7 +361,7 @@
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -340,7 +347,7 @@
+@@ -340,7 +351,7 @@
        if (job_start) begin
          started[job_fill_slot[SLOT_BITS-1:0]] <= 1'b1;
        end
@@ -349,7 +370,7 @@
          job[job_head_slot[SLOT_BITS-1:0]] <= 1'b0;
        end
        if (take_done) begin
-@@ -364,7 +371,13 @@
+@@ -364,7 +375,13 @@
    assign job_two_planes = (entry_op[job_fill_slot[SLOT_BITS-1:0]] == 4'h9);
  
    assign job_write = ucode_valid & insert & new_prog;
@@ -364,7 +385,7 @@
  
    always_comb begin
      if (!ucode_valid) begin
-@@ -383,9 +396,11 @@
+@@ -383,9 +400,11 @@
    // the running operation's data is ready: its job is the oldest and a segment is full; read_slot
    // is one cycle old, which holds when the data wait executes (descriptor_settled)
    assign data_ok_kept = (job_cons != job_wr_next)
@@ -378,7 +399,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -393,13 +408,13 @@
+@@ -393,13 +412,13 @@
      end else if (flush) begin
        data_ok <= 1'b0;
      end else begin
@@ -394,7 +415,7 @@
    endproperty
  
    assert property (data_ok_registered);
-@@ -414,7 +429,7 @@
+@@ -414,7 +433,7 @@
        job_head_valid <= (job_cons_next != job_wr_next);
        if (job_write & (job_wr[SLOT_BITS-1:0] == job_cons_next[SLOT_BITS-1:0])) begin
          job_head_slot <= free_slot;
@@ -403,7 +424,7 @@
          job_head_slot <= job_after_head;
        end
      end
-@@ -425,6 +440,7 @@
+@@ -425,6 +444,7 @@
        job_wr <= '0;
        job_fill <= '0;
        job_cons <= '0;
@@ -411,7 +432,7 @@
        for (int k = 0; k < FIFO_DEPTH; k++) begin
          job_fifo[k] <= '0;
        end
-@@ -436,6 +452,14 @@
+@@ -436,6 +456,14 @@
        if (job_write) begin
          job_fifo[job_wr[SLOT_BITS-1:0]] <= free_slot;
        end
@@ -426,7 +447,66 @@
        job_wr <= job_wr_next;
        if (job_done) begin
          job_fill <= job_fill + 1'b1;
-@@ -494,8 +518,9 @@
+@@ -448,6 +476,16 @@
+   assign done_nonempty = (done_wr != done_rd);
+   assign done_lag = done_head_mark - seg_announced;
+ 
++  // A held head lets a read of another LUN announce more segments than the marks' range, so
++  // an entry remembers that the announced count has reached its mark.
++  always_comb begin
++    for (int k = 0; k < FIFO_DEPTH; k++) begin
++      logic [4:0] lag;
++      lag = done_fifo_mark[k] - seg_announced;
++      mark_reached[k] = done_fifo_reached[k] | (lag == 5'd0) | lag[4];
++    end
++  end
++
+   // the oldest entry is registered from the FIFO's next state: for the entry at the read pointer
+   // and the one after it, the value after this cycle's writes, selected by the late take
+   always_comb begin
+@@ -458,14 +496,17 @@
+         head_slot_next[c] = cancel_slot;
+         head_status_next[c] = cancel_refused ? ST_BAD : ST_INVALID;
+         head_mark_next[c] = seg_closed;
++        head_reached_next[c] = 1'b0;
+       end else if (done_valid && index == done_wr[SLOT_BITS-1:0]) begin
+         head_slot_next[c] = done_slot;
+         head_status_next[c] = {2'b00, done_fail};
+         head_mark_next[c] = seg_closed;
++        head_reached_next[c] = 1'b0;
+       end else begin
+         head_slot_next[c] = done_fifo_slot[index];
+         head_status_next[c] = done_fifo_status[index];
+         head_mark_next[c] = done_fifo_mark[index];
++        head_reached_next[c] = mark_reached[index];
+       end
+     end
+   end
+@@ -475,27 +516,33 @@
+       done_head_slot <= '0;
+       done_head_status <= '0;
+       done_head_mark <= '0;
++      done_head_reached <= 1'b0;
+     end else if (flush) begin
+       done_head_slot <= done_fifo_slot[0];
+       done_head_status <= done_fifo_status[0];
+       done_head_mark <= done_fifo_mark[0];
++      done_head_reached <= 1'b0;
+     end else begin
+       done_head_slot <= head_slot_next[take_done];
+       done_head_status <= head_status_next[take_done];
+       done_head_mark <= head_mark_next[take_done];
++      done_head_reached <= head_reached_next[take_done];
+     end
+   end
+ 
+   property done_head_registered;
+     @(posedge clk) disable iff (!rst_n)
+       (done_head_slot == done_fifo_slot[done_rd[SLOT_BITS-1:0]]) & (done_head_status == done_fifo_status[done_rd[SLOT_BITS-1:0]])
+-        & (done_head_mark == done_fifo_mark[done_rd[SLOT_BITS-1:0]]);
++        & (done_head_mark == done_fifo_mark[done_rd[SLOT_BITS-1:0]])
++        & (done_head_reached == done_fifo_reached[done_rd[SLOT_BITS-1:0]]);
+   endproperty
  
    assert property (done_head_registered);
  
@@ -434,11 +514,39 @@
 -  assign done_eligible = done_nonempty & ((done_lag == 5'd0) | done_lag[4]);
 +  // a read completes only after its last data segment has been announced, and a refused
 +  // program only after its data has been discarded, which follows its last DATA_REQ
-+  assign done_eligible = done_nonempty & ~job[done_head_slot[SLOT_BITS-1:0]] & ((done_lag == 5'd0) | done_lag[4]);
++  assign done_eligible = done_nonempty & ~job[done_head_slot[SLOT_BITS-1:0]]
++    & (done_head_reached | (done_lag == 5'd0) | done_lag[4]);
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -534,6 +559,16 @@
+@@ -506,10 +553,13 @@
+         done_fifo_status[k] <= '0;
+         done_fifo_mark[k] <= '0;
+       end
++      done_fifo_reached <= '0;
+     end else if (flush) begin
+       done_wr <= '0;
+       done_rd <= '0;
++      done_fifo_reached <= '0;
+     end else begin
++      done_fifo_reached <= mark_reached;
+       // a cancel goes behind a completion of the same cycle; the entry is chosen per entry, so
+       // the late completion strobe only selects
+       for (int k = 0; k < FIFO_DEPTH; k++) begin
+@@ -517,10 +567,12 @@
+           done_fifo_slot[k] <= cancel_slot;
+           done_fifo_status[k] <= cancel_refused ? ST_BAD : ST_INVALID;
+           done_fifo_mark[k] <= seg_closed;
++          done_fifo_reached[k] <= 1'b0;
+         end else if (done_valid && SLOT_BITS'(k) == done_wr[SLOT_BITS-1:0]) begin
+           done_fifo_slot[k] <= done_slot;
+           done_fifo_status[k] <= {2'b00, done_fail};
+           done_fifo_mark[k] <= seg_closed;
++          done_fifo_reached[k] <= 1'b0;
+         end
+       end
+       done_wr <= done_wr + (SLOT_BITS+1)'(done_valid) + (SLOT_BITS+1)'(cancel_valid);
+@@ -534,6 +586,16 @@
    assign reject_nonempty = (reject_wr != reject_rd);
    assign reject_room = ((reject_wr - reject_rd) != 3'd4);
  
@@ -455,7 +563,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        reject_wr <= '0;
-@@ -592,6 +627,6 @@
+@@ -592,6 +654,6 @@
    end
  
    assign err_pending = (err_count != 6'd0);
