@@ -346,7 +346,7 @@ density: $(NSQ_BUILD)/nandseq.gds
 # The metal-only ECO that made revision 2 on release 1.0's database before (flow/eco_rev2.tcl and
 # its parts) is no longer built; the README names the commit at which it runs.
 REV2_VARS = BUILD=$(REV2) DESIGN_JSON=$(REV2_SRC)/design.json RTL_FILES="$(REV2_RTL_FILES)" \
-  FLOW_CONFIG=flow/config_rev2.mk FLOW_SDC=flow/nandseq_rev2_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FLOW_EXTRA_INPUTS="flow/dq_capture_flow.sdc flow/cts_post_rev2.tcl flow/regions_rev2.tcl flow/io_registers.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
+  FLOW_CONFIG=flow/config_rev2.mk FLOW_SDC=flow/nandseq_rev2_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FLOW_EXTRA_INPUTS="flow/dq_capture_flow.sdc flow/cts_post_rev2.tcl flow/regions_rev2.tcl flow/io_registers.tcl flow/timer_16k.mk flow/grt_pre.tcl scripts/scale_rcx_rules.py" \
   SIGNOFF_CONFIG=signoff/nandseq_rev2.toml HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd
 
 .PHONY: rev2-src dq-capture dq-capture-case
@@ -556,7 +556,7 @@ G125_RTL_FILES = $(patsubst rtl/%,$(G125_SRC)/rtl/%,$(RTL_FILES))
 G125_RESULTS = $(abspath $(G125))/flow/results/ihp-sg13g2/nandseq/eco
 G125_VARS = BUILD=$(G125) DESIGN_JSON=$(G125_SRC)/design.json RTL_FILES="$(G125_RTL_FILES)" \
   FLOW_CONFIG=flow/config_125.mk FLOW_SDC=flow/nandseq_125_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FUNC_SDC=constraints/nandseq_125_func.sdc \
-  FLOW_EXTRA_INPUTS="flow/regions_125.tcl flow/io_registers.tcl flow/dq_capture_flow.sdc flow/timer_16k.mk scripts/scale_rcx_rules.py" MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
+  FLOW_EXTRA_INPUTS="flow/regions_125.tcl flow/io_registers.tcl flow/dq_capture_flow.sdc flow/timer_16k.mk flow/grt_pre.tcl scripts/scale_rcx_rules.py" MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd FLOORPLAN_LIMITS=signoff/nandseq_125.limits.toml \
   FLOORPLAN_BAD=tests/cases/floorplan_bad_125.mk:capture.registers.in.the.10.um.strip
 
@@ -661,7 +661,7 @@ D16K_TESTS ?=
 D16K_VARS = BUILD=$(D16K) DESIGN_JSON=$(D16K_SRC)/design.json RTL_FILES="$(D16K_RTL_FILES)" \
   FLOW_CONFIG=flow/config_16k.mk FLOW_SDC=flow/nandseq_rev2_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FILL_ARGS="--poly-rows --metal5-over-macros" \
   FLOW_EXTRA_INPUTS="flow/macro_place_16k.tcl flow/regions_16k.tcl flow/io_registers.tcl flow/dq_capture_flow.sdc flow/spare_cells_16k.tcl \
-  flow/cts_post_16k.tcl flow/timer_16k.mk scripts/scale_rcx_rules.py" \
+  flow/cts_post_16k.tcl flow/timer_16k.mk flow/grt_pre.tcl scripts/scale_rcx_rules.py" \
   SIGNOFF_CONFIG=signoff/nandseq_16k.toml SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB_DIR)/$(D16K_BANK)_slow_1p08V_125C.lib" \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_16k.bsd FLOORPLAN_LIMITS=signoff/nandseq_16k.limits.toml \
   CHECK_SRAMS="RM_IHPSG13_1P_256x32_c2_bm_bist $(D16K_BANK)" \

@@ -10,3 +10,8 @@ RCX_SCALE_ERROR := $(shell python3 $(NSQ_ROOT)/scripts/scale_rcx_rules.py \
 ifneq ($(RCX_SCALE_ERROR),)
 $(error $(RCX_SCALE_ERROR))
 endif
+
+# Repair before detailed routing keeps a margin of setup slack, since the global route's estimate
+# read the derivative's scheduler paths 0.9 to 1.4 ns better than the routed timer.
+export SETUP_SLACK_MARGIN = 1.0
+export PRE_GLOBAL_ROUTE_TCL = $(NSQ_ROOT)/flow/grt_pre.tcl
