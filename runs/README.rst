@@ -647,6 +647,24 @@ folder.
      - -
      - 0; 0 with the extra rules on the derivative
      - 865,296 um2 of cells (derivative)
+   * - held completion, trials 1 to 3 (`corrections release 1.7`_)
+     - 1f4e091, d156ff5
+     - ``make rev2-eco``, ``g125-eco``, ``d16k-eco`` in the working tree; the routed timer before the ECO
+     - trial 1: +0.071, -0.826 and -1.022 clk (derivative -0.361 after ECO); trial 3: +0.797, +0.501 and +0.470 clk
+     - -
+     - -
+     - 0 (trial 3)
+     - 0
+     - -
+   * - release 1.7 sign-off (`release 1.7 sign-off`_)
+     - d156ff5
+     - revision 2, the grade and the derivative from a clean checkout: SIGNOFF OPEN, 28, 27 and 27 passed
+     - -2.537 to -2.493 (tdo); +0.827, +0.508 and +0.462 clk
+     - -2.54
+     - +0.044, +0.045, +0.035
+     - -
+     - 0; 0 with the extra rules on the derivative
+     - 863,350 um2 of cells (derivative)
 
 Records
 -------
@@ -687,6 +705,8 @@ Records
 .. _release 1.5 sign-off: signoff_release15.rst
 .. _corrections release 1.6: corrections_release16.rst
 .. _release 1.6 sign-off: signoff_release16.rst
+.. _corrections release 1.7: corrections_release17.rst
+.. _release 1.7 sign-off: signoff_release17.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -744,3 +764,8 @@ Records
   capture registers, and the tests that failed before
 * `release 1.6 sign-off`_: the release 1.6 run in two parts, revision 2's first sign-off and the
   routed timer and ECO that revision 2 and the grade took, and the own checks of each
+* `corrections release 1.7`_: completions held behind a refused program while a long read of
+  another LUN is announced, the test that failed before, and the repair margin before routing
+  that the three new layouts needed
+* `release 1.7 sign-off`_: the release 1.7 run of revision 2, the grade and the derivative from a
+  clean checkout, the own checks of each, and the kit's extra DRC rules on revision 2 and the grade

@@ -25,20 +25,20 @@ nandseq_125,bench_mbist_end_ns,365526
 nandseq_125,bench_mbist_start_ns,325226
 nandseq_125,bench_window_end_ns,1.11876e+06
 nandseq_125,bench_window_start_ns,118756
-nandseq_125,cell_area_um2,795531
+nandseq_125,cell_area_um2,798202
 nandseq_125,core_area_um2,3.79373e+06
 nandseq_125,die_area_um2,6.9696e+06
 nandseq_125,excepted_endpoints,1126
 nandseq_125,exceptions,24
-nandseq_125,hold_slack_ns,0.0457
+nandseq_125,hold_slack_ns,0.045244
 nandseq_125,max_delays_ns,8
 nandseq_125,multicycles,3
 nandseq_125,period_ns,8
-nandseq_125,power_mw,83.0755
-nandseq_125,setup_slack_ns,-2.50139
-nandseq_125,synth_cells,34411
-nandseq_125,timed_endpoints,79120
-nandseq_125,wire_length_um,2.97594e+06
+nandseq_125,power_mw,83.0456
+nandseq_125,setup_slack_ns,-2.52726
+nandseq_125,synth_cells,34739
+nandseq_125,timed_endpoints,79318
+nandseq_125,wire_length_um,2.9423e+06
 nandseq_16k,bench_cycles,115008
 nandseq_16k,bench_flash_mbps,57.38
 nandseq_16k,bench_late100_mbps,19.82
@@ -49,37 +49,37 @@ nandseq_16k,bench_mbist_end_ns,436676
 nandseq_16k,bench_mbist_start_ns,348776
 nandseq_16k,bench_window_end_ns,1.11801e+06
 nandseq_16k,bench_window_start_ns,118006
-nandseq_16k,cell_area_um2,865296
+nandseq_16k,cell_area_um2,863350
 nandseq_16k,core_area_um2,3.79373e+06
 nandseq_16k,die_area_um2,6.9696e+06
 nandseq_16k,excepted_endpoints,1134
 nandseq_16k,exceptions,24
-nandseq_16k,hold_slack_ns,0.032162
+nandseq_16k,hold_slack_ns,0.035255
 nandseq_16k,max_delays_ns,8
 nandseq_16k,multicycles,3
 nandseq_16k,period_ns,8.695
-nandseq_16k,power_mw,91.8729
-nandseq_16k,setup_slack_ns,-2.50401
-nandseq_16k,synth_cells,37913
-nandseq_16k,timed_endpoints,84755
-nandseq_16k,wire_length_um,3.2263e+06
+nandseq_16k,power_mw,91.0032
+nandseq_16k,setup_slack_ns,-2.53693
+nandseq_16k,synth_cells,38296
+nandseq_16k,timed_endpoints,84953
+nandseq_16k,wire_length_um,3.3538e+06
 nandseq_rev2,bench_cycles,115008
 nandseq_rev2,bench_flash_mbps,57.38
 nandseq_rev2,bench_mbist_end_ns,391926
 nandseq_rev2,bench_mbist_start_ns,348226
 nandseq_rev2,bench_window_end_ns,1.11776e+06
 nandseq_rev2,bench_window_start_ns,117756
-nandseq_rev2,cell_area_um2,793742
+nandseq_rev2,cell_area_um2,805026
 nandseq_rev2,core_area_um2,3.79373e+06
 nandseq_rev2,die_area_um2,6.9696e+06
-nandseq_rev2,excepted_endpoints,1118
+nandseq_rev2,excepted_endpoints,1126
 nandseq_rev2,exceptions,24
-nandseq_rev2,hold_slack_ns,0.02694
+nandseq_rev2,hold_slack_ns,0.044383
 nandseq_rev2,max_delays_ns,8
 nandseq_rev2,multicycles,3
 nandseq_rev2,period_ns,8.695
-nandseq_rev2,power_mw,78.2323
-nandseq_rev2,setup_slack_ns,-2.50771
-nandseq_rev2,synth_cells,34372
-nandseq_rev2,timed_endpoints,78636
-nandseq_rev2,wire_length_um,2.92288e+06
+nandseq_rev2,power_mw,78.4024
+nandseq_rev2,setup_slack_ns,-2.49323
+nandseq_rev2,synth_cells,34793
+nandseq_rev2,timed_endpoints,78838
+nandseq_rev2,wire_length_um,2.87174e+06

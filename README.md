@@ -14,12 +14,14 @@ grade with revision 2's function runs the core clock at 125 MHz and is laid out 
 
 <img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east"> <img src="doc/images/routed_125.png" width="320" alt="routed nandseq_125, the 125 MHz grade, with the same floorplan"> <img src="doc/images/routed_16k.png" width="320" alt="routed nandseq_16k, the 16 KB derivative: 1024x32 bank blocks at the north-west and south-east, microcode SRAMs at the north-east">
 
-**The design is not signed off.** Release 1.6's run ended SIGNOFF OPEN for all four
-configurations: release 1.0 (`nandseq`, 27 checks pass), revision 2 (`nandseq_rev2`, 28), the
-125 MHz grade (`nandseq_125`, 27) and the 16 KB derivative (`nandseq_16k`, 27), where slack and
-electrical fail only on items that `signoff/pending` lists with their figures and causes (`tdo`
-and the inout ports' `tool:` row). It ran on a clean checkout, in two parts
-(runs/signoff_release16.rst). The project's own checks fail only on the listed DQ pad load.
+**The design is not signed off.** Release 1.7's run ended SIGNOFF OPEN for revision 2
+(`nandseq_rev2`, 28 checks pass), the 125 MHz grade (`nandseq_125`, 27) and the 16 KB derivative
+(`nandseq_16k`, 27), where slack and electrical fail only on items that `signoff/pending` lists
+with their figures and causes (`tdo` and the inout ports' `tool:` row). It ran on a clean
+checkout (runs/signoff_release17.rst). Release 1.0 (`nandseq`), whose RTL, constraints and flow
+no commit after release 1.6 changed, keeps release 1.6's verdict, SIGNOFF OPEN with 27 checks
+passing on the same items (runs/signoff_release16.rst). The project's own checks fail only on the
+listed DQ pad load.
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, reads ID 0x4E530002 and IDCODE 0x24E53001, and corrects
@@ -27,7 +29,9 @@ four faults of release 1.0's logic: a program refused by an open cache sequence 
 data, whatever its length, and completes after its last byte, a descriptor refused at arrival
 always gets its completion, a descriptor that meets an MBIST request is never dispatched on the
 March test's data, and the first MBIST capture after a request reads the request, also when TCK
-stood still through the run. The grade and the derivative share these corrections. Their layouts
+stood still through the run. A completion that waits behind a refused program is released
+however many read segments other LUNs announce meanwhile (runs/corrections_release17.rst). The
+grade and the derivative share these corrections. Their layouts
 hold each channel's RE# register and DQ capture registers in boxes by their pads
 (flow/io_registers.tcl, runs/corrections_release16.rst). Revision 2 is
 laid out anew from synthesis with release 1.0's flow, floorplan, package, pad ring and die, and
@@ -63,39 +67,74 @@ the side edge (runs/floorplan_16k.rst). Four fixes of the derivative's own flow 
 close it (runs/nandseq_16k.rst): a second scan flop in each spare group, decap held in place
 while the ECO legalizes, the router's extraction scaled by 1.10 so that the ECO reads what the
 sign-off reads (runs/flow_timer.rst), and a fill with more GatPoly and with Metal5 over the banks.
+Like revision 2 and the grade, it repairs after global routing with 1.0 ns of setup margin and
+without `tdo` (runs/corrections_release17.rst).
 
-The table gives the derivative's figures from release 1.6's run on a clean checkout
-(runs/signoff_release16.rst): its sign-off command (`release`) and its own checks in that run
-(`checks`). Rows marked `1.5` are release 1.5's figures on its earlier layout, not measured again.
-The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
+The table gives the derivative's figures from release 1.7's run on a clean checkout
+(runs/signoff_release17.rst): its sign-off command (`release`) and its own checks in that run
+(`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.036 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | release |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.032 ns (fast) | met | release |
-| Host link | 4.5 ns | receive setup +2.355, hold +0.213 ns; transmit setup +1.252, hold +0.431 ns | met | 1.5 |
-| JTAG output delay (`tdo`) | 20 ns | -2.504 ns (slow), -0.258 ns (typical), as release 1.0 | open | release |
-| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.439 to +0.552 ns setup at slow on the eight banks, +2.61 ns on the microcode SRAMs; inputs +2.512 ns or more, input hold +0.053 ns or more on the banks and +0.032 ns on the microcode SRAMs (fast) | met | checks (`make d16k-banks`) |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.020 ns, 0.277 ns | met | checks |
-| Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.51% on the worse rail; workload 0.30% | met | release |
-| Power at typical | - | MBIST 91.87 mW; workload 89.11 mW | - | release |
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.462 ns (slow, a read of `u_ch1.u_buf.u_bank2` into its capture register) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.035 ns (fast) | met | release |
+| Host link | 4.5 ns | receive setup +2.047, hold +0.142 ns; transmit setup +1.746, hold +0.399 ns | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.537 ns (slow), -0.276 ns (typical), as release 1.0 | open | release |
+| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.461 to +0.563 ns setup at slow on the eight banks, +2.58 ns on the microcode SRAMs; inputs +2.684 ns or more, input hold +0.056 ns or more on the banks and +0.032 ns on the microcode SRAMs (fast) | met | checks (`make d16k-banks`) |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.975 ns, 0.293 ns | met | checks |
+| Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.53% on the worse rail; workload 0.29% | met | release |
+| Power at typical | - | MBIST 91.00 mW; workload 88.26 mW | - | release |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | release |
 | Late host, 60 us and 100 us answers | full rate, and a pause with no loss | 28.75 MB/s with no pause; 19.82 MB/s with 135.5 us paused | met | release |
-| Cells | the size check's ceiling 93,000 (62,000 planned) | 37,913 synthesized | met | release |
+| Cells | the size check's ceiling 93,000 (62,000 planned) | 38,296 synthesized | met | release |
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
 | Spare cells, decap | 2%, 250 um; half the free rows | 2.25%, 163.8 um; 60.0% | met | checks |
 | DRC with the kit's extra rules, LVS | no marker; clean | 0 markers; 24 of 24 items | met | release |
 | Testbench, gate simulation, mutants, coverage | every run | 17 of 17 and `mbist_race`; 24 of 24; 27 of 30 and 20 of 20; 3 of 3 items | met | release, checks |
-| DQ capture, modes 3 and 0 | at least 0 | mode 3 hold +0.169, setup +2.872 ns; mode 0 at the reset word +0.262 ns setup, +2.559 ns hold | met | checks |
+| DQ capture, modes 3 and 0 | at least 0 | mode 3 hold +0.189, setup +2.890 ns; mode 0 at the reset word +0.280 ns setup, +2.579 ns hold | met | checks |
 | Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins at 10.42 pF; 11.62 pF extracted | open, `tool:`; open | release, checks |
-| Scan, reset outputs, equivalence, crossings, floorplan | clean | 7,609 flops in eight chains; pass; 6 of 6; 13 of 13; pass with its failing case | met | release, checks |
-| Status-poll loop | at most 6 cycles | at most 6 in every run at 8.695 ns | met | 1.5 (`make d16k-poll`) |
+| Scan, reset outputs, equivalence, crossings, floorplan | clean | 7,627 flops in eight chains; pass; 6 of 6; 13 of 13; 72 of 72 and its failing case | met | release, checks |
+| Status-poll loop | at most 6 cycles | at most 6 in every run at 8.695 ns | met | checks (`make d16k-poll`) |
 
-Release 1.6's run recorded the derivative's figures in runs/signoff.csv.
+Release 1.7's run recorded the derivative's figures in runs/signoff.csv.
+
+## Release 1.7
+
+Release 1.7 is the commit that carries this section. It corrects one fault of the logic that
+revision 2, the grade and the derivative share (runs/corrections_release17.rst), and lays the
+three out anew. Their sign-off ran in one clean checkout of commit d156ff5 with build/ empty
+(runs/signoff_release17.rst): `make rev2-gds`, revision 2's sign-off command with `--record` and
+the steps of `signoff-releases` that concern revision 2, then `make signoff-g125`, and beside
+them `make signoff-d16k`, each with `SIGNOFF_ARGS=--record` and 8 threads. Release 1.0 was not
+signed off again, since no input of it changed. The commits after d156ff5 change documents and
+run records only.
+
+| Fault | Where it was | Correction | Test |
+|---|---|---|---|
+| after a program refused by an open cache sequence and held behind an erase of another chip enable, a read of a third LUN of 17 segments or more (33 on the derivative) left the channel without any completion until `rst_n` | RTL | each completion FIFO entry keeps a bit once the announced read segments have reached its mark, so the wrapped difference no longer holds it (`nsq_desc_queue`) | errors (`refused_behind_erase`) |
+
+On the new RTL the derivative's first layout missed register setup by 0.361 ns after its ECO,
+because the repair after global routing aimed at zero on an estimate 0.9 to 1.4 ns more optimistic than
+the routed timer and went by `tdo`, which it cannot reach. Revision 2, the grade and the
+derivative now repair there with 1.0 ns of setup margin and without `tdo` (flow/timer_16k.mk,
+flow/grt_pre.tcl), and the routed timer read +0.470 to +0.797 ns before their ECO, which had
+nothing left to do.
+
+| Configuration | Verdict | Register setup, hold | `tdo` (slow) | Cells | Power (MBIST) | IR (MBIST) | Page data |
+|---|---|---|---|---|---|---|---|
+| release 1.0 `nandseq` (release 1.6's run) | OPEN, 27 passed | +0.382, +0.046 ns | -2.515 ns | 33,925 | 77.44 mW | 0.40% | 57.38 MB/s |
+| revision 2 `nandseq_rev2` | OPEN, 28 passed | +0.827, +0.044 ns | -2.493 ns | 34,793 | 78.40 mW | 0.41% | 57.38 MB/s |
+| 125 MHz grade `nandseq_125` | OPEN, 27 passed | +0.508, +0.045 ns | -2.527 ns | 34,739 | 83.05 mW | 0.45% | 62.34 MB/s |
+| 16 KB derivative `nandseq_16k` | OPEN, 27 passed | +0.462, +0.035 ns | -2.537 ns | 38,296 | 91.00 mW | 0.53% | 57.38 MB/s |
+
+The DQ capture check passes on every new database: revision 2 in mode 0 at TIMING0's reset word
+by 0.538 ns (mode 3 hold +0.151 ns), the derivative by 0.280 ns (+0.189 ns), and the grade in
+mode 3 at 8.0 ns by 0.373 ns (hold at 8.695 ns +0.108 ns, the smallest DQ margin of the three).
+Beyond the listed DQ pad load and the `tool:` row, every own check and case passed.
 
 ## Release 1.6
 
-Release 1.6 is the commit that carries this section. It corrects two faults of the logic that
+Release 1.6 is commit a86b8d4. It corrects two faults of the logic that
 revision 2, the grade and the derivative share, and one fault of their new layouts
 (runs/corrections_release16.rst). Its sign-off ran in one clean checkout with build/ empty
 (runs/signoff_release16.rst): `make signoff SIGNOFF_ARGS=--record CPUS=0-7 THREADS=8
@@ -274,34 +313,33 @@ release 1.0's table) and revision 2's BSDL description. The sign-off's gate simu
 MBIST and boundary-scan runs on the final netlist at 8.0 ns, and `make g125-defects` the MBIST
 defect runs on both netlists.
 
-The table gives the grade's figures from release 1.6's run (`release`) and the project's own
-checks in it (`checks`). Rows marked `1.5` are release 1.5's figures on its earlier layout, not
-measured again. The slow corner is 1.08 V
-and 125 C with 5% OCV and 0.24 ns of setup uncertainty.
+The table gives the grade's figures from release 1.7's run (`release`) and the project's own
+checks in it (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.24 ns of setup
+uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.0 ns | met in every mode and corner, worst +0.113 ns (slow, `u_ch0.u_seq.u_ucode.dout_q` to `u_ch0.u_timing.block`) | met | release |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.046 ns (fast) | met | release |
-| Flash outputs and DQ over two core cycles (16 ns) | 3.9 and 4.3 ns | setup +1.747 ns slow, hold +2.251 ns fast (func) | met | 1.5 |
-| Host link | 4.5 ns | receive setup +2.384, hold +0.109 ns; transmit setup +1.605, hold +0.441 ns | met | 1.5 |
-| JTAG output delay (`tdo`) | 20 ns | -2.501 ns (slow), -0.253 ns (typical), as release 1.0: the pad alone takes 4.52 ns | open | release |
-| SRAM reads into their capture registers | 0.66 ns for wire and skew on a 512x32 bank | +0.513 to +0.619 ns setup at slow on the eight banks, +1.95 ns on the microcode SRAMs; inputs +0.957 ns or more, input hold +0.044 ns or more (fast) | met | checks (`make g125-banks`) |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.043 ns, 0.176 ns | met | checks |
-| Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.44% on the worse rail; workload 0.28% | met | release |
-| Power at typical | - | MBIST 83.08 mW; workload 90.03 mW | - | release |
+| Core clock, register to register | 8.0 ns | met in every mode and corner, worst +0.508 ns (slow, a read of `u_ch1.u_buf.u_bank0` into its capture register) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.045 ns (fast) | met | release |
+| Flash outputs and DQ over two core cycles (16 ns) | 3.9 and 4.3 ns | setup +1.830 ns slow, hold +2.349 ns fast (func) | met | release |
+| Host link | 4.5 ns | receive setup +2.327, hold +0.140 ns; transmit setup +1.205, hold +0.435 ns | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.527 ns (slow), -0.270 ns (typical), as release 1.0: the pad alone takes 4.52 ns | open | release |
+| SRAM reads into their capture registers | 0.66 ns for wire and skew on a 512x32 bank | +0.506 to +0.629 ns setup at slow on the eight banks, +1.93 ns on the microcode SRAMs; inputs +1.575 ns or more, input hold +0.043 ns or more (fast) | met | checks (`make g125-banks`) |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.945 ns, 0.162 ns | met | checks |
+| Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.45% on the worse rail; workload 0.28% | met | release |
+| Power at typical | - | MBIST 83.05 mW; workload 89.98 mW | - | release |
 | Sustained page data, both channels | at least 56.25 MB/s | 62.34 MB/s | met | release |
-| Cells | the size check's ceiling 93,000 | 34,411 synthesized | met | release |
+| Cells | the size check's ceiling 93,000 | 34,739 synthesized | met | release |
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
-| Spare cells, decap | 2%, 250 um; half the free rows | 2.09%, 166.6 um; 60.0% | met | checks |
+| Spare cells, decap | 2%, 250 um; half the free rows | 2.08%, 166.6 um; 60.0% | met | checks |
 | DRC, LVS | no marker; clean | 0 markers; 24 of 24 items | met | release |
 | The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release16.rst) | met | own --only drc run |
 | Testbench, gate simulation, mutants, coverage | every run at 8.0 ns | 17 of 17 and `mbist_race`; 24 of 24; 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
 | Four-state runs, MBIST defect runs | every run | 12 of 12 with no assertion failure; 24 of 24 on both netlists | met | checks |
 | Status-poll loop | at most 6 cycles | at most 6 in eleven runs; a copy with one more fetch cycle fails | met | checks |
-| DQ capture | at least 0 | 8.0 ns: mode 3 setup +0.352 ns (slow), hold +1.545 ns; mode 0 setup +4.352 ns; 8.695 ns: mode 3 hold +0.155, setup +3.132 ns, mode 0 setup +9.217 ns | met | checks |
+| DQ capture | at least 0 | 8.0 ns: mode 3 setup +0.373 ns (slow), hold +1.498 ns; mode 0 setup +4.373 ns; 8.695 ns: mode 3 hold +0.108, setup +3.153 ns, mode 0 setup +9.238 ns | met | checks |
 | Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins, as release 1.0; 11.62 pF extracted | open, `tool:`; open | release, checks |
-| Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,020 flops in eight chains; pass; pass; 13 of 13; 26 checks; pass with its failing case | met | release, checks |
+| Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,038 flops in eight chains; pass; pass; 13 of 13; 26 checks; 63 of 63 and its failing case | met | release, checks |
 
 ## Release 1.2
 
@@ -357,34 +395,33 @@ its host and tester do about each.
 
 ## Targets and results
 
-The table gives revision 2 on its new layout. Every figure comes from release 1.6's run
+The table gives revision 2 on its new layout. Every figure comes from release 1.7's run
 (`release`) or from the project's own checks in it (`checks`), unless the last column names
-another record; rows marked `1.5` are release 1.5's figures on its earlier layout, not measured
-again. The 125 MHz grade's and the derivative's tables are in their sections above; release
-1.0's figures are those of its earlier releases, which release 1.6's run read again. The slow
-corner is 1.08 V and 125 C with 5% OCV.
+another record. The 125 MHz grade's and the derivative's tables are in their sections above;
+release 1.0's figures are those of its earlier releases, which release 1.6's run read again. The
+slow corner is 1.08 V and 125 C with 5% OCV.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.911 ns (slow) | met | release |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.027 ns (fast) | met | release |
-| Host receive input delay | 4.5 ns | setup +2.186 ns slow, hold +0.127 ns fast (func) | met | release |
-| Host transmit output delay on `host_tx_clk` | 4.5 ns | setup +1.734 ns slow, hold +0.418 ns fast (func) | met | release |
-| Flash outputs and DQ over two core cycles | 3.9 and 4.3 ns | setup +3.089 ns slow, hold +2.369 ns fast (func) | met | release |
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.827 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.044 ns (fast) | met | release |
+| Host receive input delay | 4.5 ns | setup +2.353 ns slow, hold +0.157 ns fast (func) | met | release |
+| Host transmit output delay on `host_tx_clk` | 4.5 ns | setup +0.987 ns slow, hold +0.684 ns fast (func) | met | release |
+| Flash outputs and DQ over two core cycles | 3.9 and 4.3 ns | setup +2.769 ns slow, hold +2.269 ns fast (func) | met | release |
 | JTAG inputs | 20 ns | met in every mode | met | release |
-| JTAG output delay (`tdo`) | 20 ns | -2.508 ns (slow), -0.259 ns (typical); the pad alone takes 4.52 ns of 3.5; meets up to 18.1 MHz (runs/tdo.rst) | open | release |
-| Scan shift timing at 20 MHz | 20 ns port budgets | met but for `tdo`; DQ hold +1.585 ns fast | met | release |
-| Boundary-scan pads under EXTEST | 20 ns, 1.5 TCK periods | setup +2.289 ns slow | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.493 ns (slow), -0.247 ns (typical); the pad alone takes 4.52 ns of 3.5; meets up to 18.1 MHz (runs/tdo.rst) | open | release |
+| Scan shift timing at 20 MHz | 20 ns port budgets | met but for `tdo`; DQ hold +1.493 ns fast | met | release |
+| Boundary-scan pads under EXTEST | 20 ns, 1.5 TCK periods | setup +2.275 ns slow | met | release |
 | Crossings and resets | listed schemes | 13 of 13 items pass | met | release |
-| Core clock insertion, pad to sink | at most 3.5 ns | 2.029 ns | met | checks |
-| Core clock skew, SRAM pins included | at most 0.6 ns | 0.279 ns | met | checks |
+| Core clock insertion, pad to sink | at most 3.5 ns | 2.032 ns | met | checks |
+| Core clock skew, SRAM pins included | at most 0.6 ns | 0.223 ns | met | checks |
 | Clock slew, every clock | 150 ps at typical | met (the tck tree's leaf buffers sized to buf_4, runs/corrections_rev2.rst) | met | release |
-| Static IR drop at the heavier load (MBIST, its own window) | 1.6% per rail | 0.45% on the worse rail | met | release |
-| Power at typical, core (VDD) and pads | - | MBIST 78.23 mW in all | - | release |
+| Static IR drop at the heavier load (MBIST, its own window) | 1.6% per rail | 0.41% on the worse rail | met | release |
+| Power at typical, core (VDD) and pads | - | MBIST 78.40 mW in all | - | release |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | release |
-| Cells | the size check's ceiling 93,000 | 34,372 synthesized | met | release |
+| Cells | the size check's ceiling 93,000 | 34,793 synthesized | met | release |
 | Outline and package (frozen check against release 1.0) | die_area_um2 at most 6,969,600; ports, pad pins, pin order and outline of release 1.0 | 6,969,600; 4 of 4 items | met | release |
-| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.09%, 166.6 um | met | checks |
+| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.06%, 166.4 um | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
 | Seal ring, metal fill, DRC without waiver | no marker | 0 markers | met | release |
 | The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release16.rst) | met | own --only drc run |
@@ -392,26 +429,26 @@ corner is 1.08 V and 125 C with 5% OCV.
 | Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass | met | release |
 | Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL, `mbist_race` passes (`make rev2-race`); 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
 | Electrical limits | Liberty's and the SDC's | 33 inout-port pins over, where the board driver and load share a net | open, `tool:` | release |
-| Scan shift through all eight chains | every chain | pass, 7,020 flops | met | checks |
+| Scan shift through all eight chains | every chain | pass, 7,038 flops | met | checks |
 | No unknown control output after reset | none | pass | met | checks |
 | DQ pad load within the pad's tables | 10 pF | 11.62 pF extracted, 10.10 to 10.17 pF real (runs/dq_pad_load.rst) | open | checks |
-| DQ capture, measured on the hand-off views | at least 0 on both sides | mode 3 hold +0.215 ns (fast), setup +2.777 ns (slow); mode 0 at the reset word +0.167 ns setup, +2.605 ns hold | met | checks |
+| DQ capture, measured on the hand-off views | at least 0 on both sides | mode 3 hold +0.151 ns (fast), setup +3.148 ns (slow); mode 0 at the reset word +0.538 ns setup, +2.541 ns hold | met | checks |
 | SRAM reads and inputs into their registers | each SRAM's budget | pass at slow and fast; a clock cut to 7.3 ns fails (`make rev2-banks`) | met | checks |
 | Floorplan check | every item | 55 of 55, and its failing case | met | checks |
 | Hand-off views against the layout, pad order | no difference | 26 checks pass | met | checks |
 | BSDL of each revision against its RTL and interface | no difference | both pass, read by the BSDL parser | met | checks |
 
 Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), of revision 2 in
-release 1.6's run by `scripts/port_slack.py`:
+release 1.7's run by `scripts/port_slack.py`:
 
 | Ports | func setup | func hold | shift setup | shift hold | mbist setup | mbist hold | bscan setup | bscan hold |
 |---|---|---|---|---|---|---|---|---|
-| host receive | +2.186 | +0.127 | +2.186 | +0.127 | +2.186 | +0.127 | +2.289 | - |
-| host transmit | +1.734 | +0.418 | +6.356 | +0.418 | +1.734 | +0.418 | +6.222 | +27.473 |
-| flash channel 0 | +3.122 | +2.390 | +6.403 | +1.585 | +3.122 | +2.390 | +5.861 | +27.044 |
-| flash channel 1 | +3.089 | +2.369 | +6.398 | +1.663 | +3.089 | +2.369 | +6.041 | +27.042 |
-| jtag | -2.508 | +26.410 | -2.508 | +26.410 | -2.508 | +26.410 | -2.508 | +26.410 |
-| other | +2.108 | - | +2.108 | - | +2.108 | - | +2.650 | - |
+| host receive | +2.353 | +0.157 | +2.353 | +0.157 | +2.353 | +0.157 | +2.424 | - |
+| host transmit | +0.987 | +0.684 | +6.436 | +0.684 | +0.987 | +0.684 | +6.247 | +27.547 |
+| flash channel 0 | +2.769 | +2.507 | +6.393 | +1.493 | +2.769 | +2.507 | +5.887 | +27.352 |
+| flash channel 1 | +3.273 | +2.269 | +6.445 | +1.603 | +3.273 | +2.269 | +5.845 | +27.148 |
+| jtag | -2.493 | +26.402 | -2.493 | +26.402 | -2.493 | +26.402 | -2.493 | +26.402 |
+| other | +1.816 | - | +1.816 | - | +1.816 | - | +2.275 | - |
 
 In bscan the host receive pins and `irq_n` have no hold check, since the core sees them low and
 the boundary cells capture them as untimed snapshots.
