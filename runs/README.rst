@@ -663,7 +663,7 @@ folder.
      - -2.54
      - +0.044, +0.045, +0.035
      - -
-     - 0; 0 with the extra rules on the derivative
+     - 0; 0 with the extra rules on all three (revision 2 and the grade with ``--only drc``)
      - 863,350 um2 of cells (derivative)
 
 Records

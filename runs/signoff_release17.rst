@@ -119,10 +119,19 @@ The derivative's ``mark_5bit`` case, which ``make d16k-bench-cases`` runs outsid
 passed (seen to fail) in the working tree on the sources of d156ff5 before the run, with the
 other three cases of that target.
 
+The kit's extra DRC rules passed on revision 2's and the grade's GDS of the run, each with
+``signoff run signoff/NAME_extra.toml --only drc --out build/so/NAME_extra -j 6`` in the same
+checkout after their sign-off command, beside the rest of the run: 863 rules with density, 0
+markers, in 3,030 s and 2,830 s. The 1,212 markers inside the kit's I/O cells, where a bond pad
+meets its cell, are not counted, as in every earlier run. The derivative's ran inside its
+sign-off.
+
+Continuous integration, ``.ci/run`` with ``env -i PATH=$PATH CPUS=12-14`` on a clean clone of
+d156ff5, passed 22 of 22 steps in 1,367 s on three CPUs. The commits after d156ff5 change
+documents and run records only.
+
 Not run
 -------
 
 * Release 1.0 was not signed off again, and its own checks, hand-off views and DQ capture were
   not run again; ``make eco`` rebuilt its final database only for revision 2's frozen check.
-* The kit's extra DRC rules on revision 2's and the grade's GDS of this run, and continuous
-  integration, are given below once they have run.

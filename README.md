@@ -130,7 +130,10 @@ nothing left to do.
 The DQ capture check passes on every new database: revision 2 in mode 0 at TIMING0's reset word
 by 0.538 ns (mode 3 hold +0.151 ns), the derivative by 0.280 ns (+0.189 ns), and the grade in
 mode 3 at 8.0 ns by 0.373 ns (hold at 8.695 ns +0.108 ns, the smallest DQ margin of the three).
-Beyond the listed DQ pad load and the `tool:` row, every own check and case passed.
+Beyond the listed DQ pad load and the `tool:` row, every own check and case passed. The kit's
+extra DRC rules passed on every new GDS: in the run on the derivative, and with `--only drc` on
+revision 2's and the grade's GDS of the run. Continuous integration (.ci/run with an empty
+environment on a clean clone of d156ff5) passed 22 of 22 steps in 1,367 s on three CPUs.
 
 ## Release 1.6
 
@@ -333,7 +336,7 @@ uncertainty.
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
 | Spare cells, decap | 2%, 250 um; half the free rows | 2.08%, 166.6 um; 60.0% | met | checks |
 | DRC, LVS | no marker; clean | 0 markers; 24 of 24 items | met | release |
-| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release16.rst) | met | own --only drc run |
+| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release17.rst) | met | own --only drc run |
 | Testbench, gate simulation, mutants, coverage | every run at 8.0 ns | 17 of 17 and `mbist_race`; 24 of 24; 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
 | Four-state runs, MBIST defect runs | every run | 12 of 12 with no assertion failure; 24 of 24 on both netlists | met | checks |
 | Status-poll loop | at most 6 cycles | at most 6 in eleven runs; a copy with one more fetch cycle fails | met | checks |
@@ -424,7 +427,7 @@ slow corner is 1.08 V and 125 C with 5% OCV.
 | Spare-cell groups | 2% of cell area, every cell within 250 um | 2.06%, 166.4 um | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
 | Seal ring, metal fill, DRC without waiver | no marker | 0 markers | met | release |
-| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release16.rst) | met | own --only drc run |
+| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release17.rst) | met | own --only drc run |
 | LVS on the final GDS | clean | 24 of 24 items | met | release |
 | Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass | met | release |
 | Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL, `mbist_race` passes (`make rev2-race`); 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
