@@ -134,4 +134,5 @@ Not run
 -------
 
 * Release 1.0 was not signed off again, and its own checks, hand-off views and DQ capture were
-  not run again; ``make eco`` rebuilt its final database only for revision 2's frozen check.
+  not run again. ``make eco`` rebuilt its final database only for revision 2's frozen check, and
+  its final DEF equals the one of release 1.6's run in every line but the date.
