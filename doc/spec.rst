@@ -908,7 +908,12 @@ Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 is fed from the six VDD and six VSS pads, a mesh of
-TopMetal2 and TopMetal1 stripes covers the core, and Metal1 rails feed the rows. The SRAMs' supply
+TopMetal2 and TopMetal1 stripes covers the core, and Metal1 rails feed the rows. The ring has one
+8 um line a net on each layer, 2 um inside the core edge, and the two lines stand 5 um apart: the
+kit's main rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a parallel run of
+more than 50 um, and the lines run the whole core side. The outer line ends 2.6 um short of the IO
+cells, whose TopMetal2 stays 47.5 um off their core edge. ``make tm2-space`` holds the sealed GDS
+to that rule, which the sign-off command's DRC does not show. The SRAMs' supply
 pins run on Metal4 along the macro height. Channel 0's macros (R0) are joined by horizontal
 Metal5 straps, and channel 1's rotated macros, whose pins then run east to west, by vertical
 TopMetal1 straps with stacked vias down to Metal4. Signals route on Metal2 to Metal5.

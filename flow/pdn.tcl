@@ -8,9 +8,12 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core: ring on the two top metals fed by the pads, mesh of the same, Metal1 rails
+# core: ring on the two top metals fed by the pads, mesh of the same, Metal1 rails; the ring's
+# lines are 8 um wide and run the length of the core, so they stand 5 um apart, the kit's space
+# for TopMetal2 lines wider than 5 um over a parallel run of more than 50 um (TM2.bR); the outer
+# line then ends 2.6 um short of the IO cells, whose TopMetal2 stays 47.5 um off their core edge
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 -core_offsets 2.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 2.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
