@@ -337,6 +337,25 @@ density: $(NSQ_BUILD)/nandseq.gds
 	  --density_thr=$(THREADS) --run_dir=$(NSQ_BUILD)/gds/density > $(NSQ_BUILD)/gds/density.log 2>&1
 	python3 scripts/count_markers.py $(NSQ_BUILD)/gds/density/*.lyrdb
 
+# TopMetal2's space beside a wide line (the kit's main rule TM2.bR) on the sealed, filled GDS, which
+# the sign-off command's DRC does not show; any marker fails (make rev2-tm2-space, g125-tm2-space,
+# d16k-tm2-space for the others). The case draws release 1.7's core ring, whose TopMetal2 lines
+# stood 2 um apart, beside lines at the rule's limits, and must fail on the ring's two markers and
+# one more.
+TM2_CASE = build/checks/tm2_space
+.PHONY: tm2-space tm2-space-case
+tm2-space: $(NSQ_BUILD)/nandseq.gds
+	@taskset -c $(CPUS) python3 scripts/check_tm2_space.py --gds $< > $(NSQ_BUILD)/gds/tm2_space.log 2>&1; \
+	  verdict=$$?; cat $(NSQ_BUILD)/gds/tm2_space.log; exit $$verdict
+tm2-space-case:
+	mkdir -p $(TM2_CASE)
+	python3 tests/cases/tm2_lines.py $(TM2_CASE)/lines.gds
+	@python3 scripts/check_tm2_space.py --gds $(TM2_CASE)/lines.gds > $(TM2_CASE)/lines.log 2>&1 \
+	  && { cat $(TM2_CASE)/lines.log; echo "FAIL case tm2_lines: the check passed"; exit 1; }; \
+	grep -q '^FAIL tm2 wide space: rule/TM2.bR: 3 of .* at (1100.00, 1009.50), (1320.00, 336.76), (1320.00, 2305.46) in nandseq$$' \
+	  $(TM2_CASE)/lines.log || { cat $(TM2_CASE)/lines.log; echo "FAIL case tm2_lines: the check failed for another reason"; exit 1; }; \
+	grep '^  TM2.bR' $(TM2_CASE)/lines.log; echo "PASS case tm2_lines: seen to fail"
+
 # Revision 2: a patched copy of the RTL and testbench (eco/rev2_*.patch), laid out anew from
 # synthesis at 8.695 ns in build/rev2 by the stages above with release 1.0's flow configuration,
 # floorplan and pad ring (flow/config_rev2.mk). make rev2-STAGE runs STAGE for it: rev2-synth, rev2-floorplan,
@@ -535,6 +554,7 @@ signoff-releases: gds rev2-gds
 	$(MAKE) --no-print-directory check-timing-rule check-period || verdict=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk case-spare || verdict=1; \
 	$(MAKE) --no-print-directory check-bsdl || verdict=1; \
+	$(MAKE) --no-print-directory tm2-space rev2-tm2-space tm2-space-case || verdict=1; \
 	$(MAKE) --no-print-directory handoff check-handoff || verdict=1; \
 	$(MAKE) --no-print-directory dq-capture DQ_VIEWS=$(NSQ_BUILD)/handoff_eco DQ_NAME=rel10 DQ_RTL=rtl || verdict=1; \
 	$(MAKE) --no-print-directory rev2-handoff rev2-check-handoff || verdict=1; \
@@ -607,6 +627,7 @@ signoff-g125: g125-gds
 	$(MAKE) --no-print-directory g125-check || verdict=1; \
 	$(MAKE) --no-print-directory g125-bench4 g125-defects g125-bsdl g125-race || verdict=1; \
 	taskset -c $(CPUS) $(MAKE) --no-print-directory -f tools/sim.mk poll-bound poll-bound-case || verdict=1; \
+	$(MAKE) --no-print-directory g125-tm2-space || verdict=1; \
 	$(MAKE) --no-print-directory g125-handoff g125-check-handoff || verdict=1; \
 	$(MAKE) --no-print-directory g125-banks || verdict=1; \
 	for period in 8.0 8.695; do \
@@ -761,6 +782,7 @@ signoff-d16k: d16k-gds
 	$(MAKE) --no-print-directory d16k-check || verdict=1; \
 	$(MAKE) --no-print-directory d16k-bench4 d16k-defects d16k-defect-case d16k-bsdl d16k-bsdl-netlist d16k-race || verdict=1; \
 	$(MAKE) --no-print-directory d16k-poll || verdict=1; \
+	$(MAKE) --no-print-directory d16k-tm2-space || verdict=1; \
 	$(MAKE) --no-print-directory d16k-handoff d16k-check-handoff || verdict=1; \
 	$(MAKE) --no-print-directory d16k-banks || verdict=1; \
 	$(MAKE) --no-print-directory d16k-dq-capture DQ_VIEWS=$(D16K)/handoff_eco DQ_NAME=d16k DQ_RTL=$(D16K_SRC)/rtl \

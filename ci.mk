@@ -1,5 +1,5 @@
 # continuous integration: each step is judged on its own by scripts/ci.sh, in this order
-CI_STEPS = ci-function ci-rev2 rev2-race rev2-place rev2-check ci-rev2-early check-rb-steps check-timing-rule place check layout-check equiv equiv-bad ci-early \
+CI_STEPS = ci-function tm2-space-case ci-rev2 rev2-race rev2-place rev2-check ci-rev2-early check-rb-steps check-timing-rule place check layout-check equiv equiv-bad ci-early \
   ci-g125 g125-place g125-check ci-g125-early ci-d16k d16k-place d16k-check ci-d16k-early
 CI_CORES ?= 8
 
