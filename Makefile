@@ -24,7 +24,7 @@ FLOW_SDC ?= flow/nandseq_flow.sdc
 FUNC_SDC ?= constraints/nandseq_func.sdc
 MODE_SDC_PREFIX ?= nandseq
 SIGNOFF_CONFIG ?= signoff/nandseq.toml
-FLOW_EXTRA_INPUTS ?=
+FLOW_EXTRA_INPUTS ?= flow/cts_post_rev2.tcl
 THREADS ?= 8
 PYTHON_EXE ?= python3
 CPUS ?= 0-7
@@ -576,7 +576,7 @@ G125_RTL_FILES = $(patsubst rtl/%,$(G125_SRC)/rtl/%,$(RTL_FILES))
 G125_RESULTS = $(abspath $(G125))/flow/results/ihp-sg13g2/nandseq/eco
 G125_VARS = BUILD=$(G125) DESIGN_JSON=$(G125_SRC)/design.json RTL_FILES="$(G125_RTL_FILES)" \
   FLOW_CONFIG=flow/config_125.mk FLOW_SDC=flow/nandseq_125_flow.sdc ECO_SCRIPT=flow/eco_16k.tcl FUNC_SDC=constraints/nandseq_125_func.sdc \
-  FLOW_EXTRA_INPUTS="flow/regions_125.tcl flow/io_registers.tcl flow/dq_capture_flow.sdc flow/timer_16k.mk flow/grt_pre.tcl scripts/scale_rcx_rules.py" MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
+  FLOW_EXTRA_INPUTS="flow/cts_post_rev2.tcl flow/regions_125.tcl flow/io_registers.tcl flow/dq_capture_flow.sdc flow/timer_16k.mk flow/grt_pre.tcl scripts/scale_rcx_rules.py" MODE_SDC_PREFIX=nandseq_125 SIGNOFF_CONFIG=signoff/nandseq_125.toml \
   HANDOFF_VARIANT=eco HANDOFF_BSDL=doc/nandseq_rev2.bsd FLOORPLAN_LIMITS=signoff/nandseq_125.limits.toml \
   FLOORPLAN_BAD=tests/cases/floorplan_bad_125.mk:capture.registers.in.the.10.um.strip
 
