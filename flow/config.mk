@@ -120,11 +120,11 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 export TDO_CLOCK_CELL = sg13g2_inv_4
 
 # constraints are read again behind the tree, and repair keeps hold margin for the SRAMs; the
-# post-tree step is revision 2's (flow/cts_post_rev2.tcl), which runs flow/cts_post.tcl and then
-# sizes the tck tree's leaf buffers to buf_4, since a buf_2 leaf sized for a short net drives
-# boundary cells across a pad band (171 ps of slew at typical on release 1.0 with the 5 um ring)
+# post-tree step (flow/cts_post_leaves.tcl) runs revision 2's, which runs flow/cts_post.tcl and
+# sizes the leaf buffers to buf_4, and then sizes the leaf inverters to inv_4, since a leaf sized
+# for a short net can drive boundary cells across a pad band
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(NSQ_ROOT)/flow/cts_post_rev2.tcl
+export POST_CTS_TCL = $(NSQ_ROOT)/flow/cts_post_leaves.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # decap before detailed routing, plain fill after it: decap cells as fill break M1.b

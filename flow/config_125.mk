@@ -4,6 +4,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SDC_FILE = $(NSQ_ROOT)/flow/nandseq_125_flow.sdc
 
+# revision 2's post-tree step, with the leaf buffers at buf_4; the grade's tree has no leaf inverters
+export POST_CTS_TCL = $(NSQ_ROOT)/flow/cts_post_rev2.tcl
+
 # each SRAM's read capture registers in a strip along its pin edge
 export PRE_GLOBAL_PLACE_TCL = $(NSQ_ROOT)/flow/regions_125.tcl
 export CAPTURE_DEPTH = 30
