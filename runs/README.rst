@@ -665,6 +665,24 @@ folder.
      - -
      - 0; 0 with the extra rules on all three (revision 2 and the grade with ``--only drc``)
      - 863,350 um2 of cells (derivative)
+   * - core ring and release 1.0's clock leaves (`corrections release 1.8`_)
+     - 1a3fd0b, aad8d3d, b5c3b56
+     - release 1.0's layout with the 5 um ring, signed off at each commit; the own TopMetal2 check on release 1.7's ring
+     - +0.70, +0.69 and +0.79 clk (ECO timer, tdo aside)
+     - -
+     - -
+     - -
+     - 0; TM2.bR: 2 markers on release 1.7's ring, 0 on the new one
+     - -
+   * - release 1.8 sign-off (`release 1.8 sign-off`_)
+     - 1a3fd0b, aad8d3d, b5c3b56
+     - all four configurations from clean checkouts: SIGNOFF OPEN, 27, 28, 27 and 27 passed
+     - -2.520 to -2.499 (tdo); +0.505, +0.798, +0.496 and +0.488 clk
+     - -2.52
+     - +0.041, +0.033, +0.038, +0.026
+     - -
+     - 0; 0 with the extra rules on revision 2, the grade and the derivative; TM2.bR 0 on all four
+     - 863,457 um2 of cells (derivative)
 
 Records
 -------
@@ -707,6 +725,8 @@ Records
 .. _release 1.6 sign-off: signoff_release16.rst
 .. _corrections release 1.7: corrections_release17.rst
 .. _release 1.7 sign-off: signoff_release17.rst
+.. _corrections release 1.8: corrections_release18.rst
+.. _release 1.8 sign-off: signoff_release18.rst
 
 * `synthesis`_: first synthesis, the size rule and the queue depth
 * `placement`_: first placement
@@ -769,3 +789,8 @@ Records
   that the three new layouts needed
 * `release 1.7 sign-off`_: the release 1.7 run of revision 2, the grade and the derivative from a
   clean checkout, the own checks of each, and the kit's extra DRC rules on revision 2 and the grade
+* `corrections release 1.8`_: the core ring's TopMetal2 lines 5 um apart (TM2.bR), the own check of
+  that rule and its case, and the leaf sizing of release 1.0's clock tree that its new layout
+  needed
+* `release 1.8 sign-off`_: the release 1.8 run of all four configurations in three clean
+  checkouts, the own checks of each, and the kit's extra DRC rules on revision 2 and the grade
