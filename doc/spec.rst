@@ -491,19 +491,19 @@ the 125 MHz grade (``build/nandseq_125/handoff_eco``) and the 16 KB derivative
 =============================== ========== ============= ============= ============= ============
 Views                           T          Hold, fast    Setup, slow   Verdict       Edge c
 =============================== ========== ============= ============= ============= ============
-release 1.0                     8.695 ns   +0.327 ns     +2.651 ns     passes        4 (34.78 ns)
-release 1.0                     8.0 ns     +1.717 ns     -0.129 ns     fails         4 (32.0 ns)
-revision 2                      8.695 ns   +0.151 ns     +3.148 ns     passes        4 (34.78 ns)
-125 MHz grade                   8.0 ns     +1.498 ns     +0.373 ns     passes        4 (32.0 ns)
-125 MHz grade                   8.695 ns   +0.108 ns     +3.153 ns     passes        4 (34.78 ns)
-16 KB derivative                8.695 ns   +0.189 ns     +2.890 ns     passes        4 (34.78 ns)
+release 1.0                     8.695 ns   +0.223 ns     +2.696 ns     passes        4 (34.78 ns)
+release 1.0                     8.0 ns     +1.613 ns     -0.084 ns     fails         4 (32.0 ns)
+revision 2                      8.695 ns   +0.180 ns     +3.103 ns     passes        4 (34.78 ns)
+125 MHz grade                   8.0 ns     +1.485 ns     +0.523 ns     passes        4 (32.0 ns)
+125 MHz grade                   8.695 ns   +0.095 ns     +3.303 ns     passes        4 (34.78 ns)
+16 KB derivative                8.695 ns   +0.169 ns     +2.849 ns     passes        4 (34.78 ns)
 =============================== ========== ============= ============= ============= ============
 
 The typical corner meets both sides in every case. With the constraints' driver the setup side
-misses at the slow corner by 0.218 ns for release 1.0 at 8.695 ns and by 2.497 ns for the grade
-at 8.0 ns, and keeps only +0.278 ns on revision 2 and +0.020 ns on the derivative, so the setup
-margins rest on the flash driving DQ at least as hard as a 16 mA pad. Release 1.0's layout misses 8.0 ns by 0.129
-ns. The hold side is met in every case, by 0.108 ns or more, and the flow's floors keep it so, so
+misses at the slow corner by 0.175 ns for release 1.0 at 8.695 ns, by 2.347 ns for the grade at
+8.0 ns and by 0.021 ns on the derivative, and keeps only +0.233 ns on revision 2, so the setup
+margins rest on the flash driving DQ at least as hard as a 16 mA pad. Release 1.0's layout misses 8.0 ns by 0.084
+ns. The hold side is met in every case, by 0.095 ns or more, and the flow's floors keep it so, so
 the DQ inputs need no delay cells, which would only take from the setup margin. A longer RE# low phase is no remedy, since a mode 3 transfer
 takes four cycles.
 
@@ -517,27 +517,28 @@ values are these, from the runs of the mode 3 table.
 =============================== ========== ================ ============= ============= =========
 Views                           T          TIMING0, c       Hold, fast    Setup, slow   Verdict
 =============================== ========== ================ ============= ============= =========
-release 1.0                     8.695 ns   0x00066666, 6    +2.717 ns     +0.041 ns     passes
-revision 2                      8.695 ns   0x00066666, 6    +2.541 ns     +0.538 ns     passes
-16 KB derivative                8.695 ns   0x00066666, 6    +2.579 ns     +0.280 ns     passes
-125 MHz grade                   8.0 ns     0x00076767, 7    +2.498 ns     +4.373 ns     passes
-125 MHz grade                   8.695 ns   0x00076767, 7    +2.498 ns     +9.238 ns     passes
-release 1.0                     8.695 ns   0x00076766, 7    +2.717 ns     +8.736 ns     passes
-revision 2                      8.695 ns   0x00076766, 7    +2.541 ns     +9.233 ns     passes
-16 KB derivative                8.695 ns   0x00076766, 7    +2.579 ns     +8.975 ns     passes
+release 1.0                     8.695 ns   0x00066666, 6    +2.613 ns     +0.086 ns     passes
+revision 2                      8.695 ns   0x00066666, 6    +2.570 ns     +0.493 ns     passes
+16 KB derivative                8.695 ns   0x00066666, 6    +2.559 ns     +0.239 ns     passes
+125 MHz grade                   8.0 ns     0x00076767, 7    +2.485 ns     +4.523 ns     passes
+125 MHz grade                   8.695 ns   0x00076767, 7    +2.485 ns     +9.388 ns     passes
+release 1.0                     8.695 ns   0x00076766, 7    +2.613 ns     +8.781 ns     passes
+revision 2                      8.695 ns   0x00076766, 7    +2.570 ns     +9.188 ns     passes
+16 KB derivative                8.695 ns   0x00076766, 7    +2.559 ns     +8.934 ns     passes
 =============================== ========== ================ ============= ============= =========
 
 The reset values meet mode 0 on every part with the flash driving DQ as hard as a 16 mA pad. With
-the constraints' driver the reset value misses setup by 2.828 ns on release 1.0, 2.332 ns on
-revision 2 and 2.590 ns on the derivative, so a host whose flash drives DQ more weakly than a
+the constraints' driver the reset value misses setup by 2.785 ns on release 1.0, 2.377 ns on
+revision 2 and 2.631 ns on the derivative, so a host whose flash drives DQ more weakly than a
 16 mA pad writes TIMING0 = 0x00076766 (RE# low 7 cycles, capture at cycle 7) on those parts
-before its first descriptor, as the interface specification says. That word keeps +8.736 ns or
-more, and +5.867 ns or more with the constraints' driver. The grade's reset value captures at
-cycle 7 and keeps +4.373 ns at 8.0 ns, and +1.503 ns with the constraints' driver.
+before its first descriptor, as the interface specification says. That word keeps +8.781 ns or
+more, and +5.910 ns or more with the constraints' driver. The grade's reset value captures at
+cycle 7 and keeps +4.523 ns at 8.0 ns, and +1.653 ns with the constraints' driver.
 
 The rule's 9.1 ns for the round trip and setup was a budget. Measured at the slow corner, the
-round trip with setup, c x T - tREA less the setup margin, is 12.13 ns on release 1.0's views and
-11.63 ns on revision 2's and the grade's, and 15.0 and 14.5 ns with the constraints' driver.
+round trip with setup, c x T - tREA less the setup margin, is 12.08 ns on release 1.0's views,
+11.68 ns on revision 2's and 11.48 ns on the grade's, and 14.96 and 14.55 ns on release 1.0's and
+revision 2's with the constraints' driver.
 The rule's words stay as they are, and the testbench computes its words from them. The words of
 the two supported periods, 8.695 ns and 8.0 ns, are judged by ``make dq-capture`` in both modes
 and not by the rule. A host that runs a part at a longer period takes the capture edge as
@@ -1006,11 +1007,11 @@ flash outputs (two cycles)      17.39 - 0.261 - 3.9 = 13.2 ns for 3.5 ns inserti
 flash inputs (two cycles)       17.39 - 0.261 - 4.3 = 12.8 ns for the input pad and wire
 flash input hold                input delay 0 against the fast-corner insertion, met by the
                                 input pad and the path to the register, with no delay cells
-DQ capture in mode 3            measured on the views (DQ capture point): +3.148 ns setup at the
-                                slow corner and +0.151 ns hold at the fast corner at 8.695 ns on
-                                revision 2, +2.651 and +0.327 ns on release 1.0
-DQ capture in mode 0            measured on the views: +0.538 ns setup with the reset value on
-                                revision 2, +9.233 ns with the host's word 0x00076766, +2.541 ns
+DQ capture in mode 3            measured on the views (DQ capture point): +3.103 ns setup at the
+                                slow corner and +0.180 ns hold at the fast corner at 8.695 ns on
+                                revision 2, +2.696 and +0.223 ns on release 1.0
+DQ capture in mode 0            measured on the views: +0.493 ns setup with the reset value on
+                                revision 2, +9.188 ns with the host's word 0x00076766, +2.570 ns
                                 hold
 host receive                    10 - 0.3 - 4.5 = 5.2 ns plus the local ``host_rx_clk`` insertion.
                                 The hold check, input delay 0 against that insertion, is met by

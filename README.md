@@ -14,14 +14,14 @@ grade with revision 2's function runs the core clock at 125 MHz and is laid out 
 
 <img src="doc/images/routed_rev2.png" width="320" alt="routed nandseq revision 2: pad ring, channel 0 banks at the north-west, channel 1 banks at the south-east"> <img src="doc/images/routed_125.png" width="320" alt="routed nandseq_125, the 125 MHz grade, with the same floorplan"> <img src="doc/images/routed_16k.png" width="320" alt="routed nandseq_16k, the 16 KB derivative: 1024x32 bank blocks at the north-west and south-east, microcode SRAMs at the north-east">
 
-**The design is not signed off.** Release 1.7's run ended SIGNOFF OPEN for revision 2
-(`nandseq_rev2`, 28 checks pass), the 125 MHz grade (`nandseq_125`, 27) and the 16 KB derivative
-(`nandseq_16k`, 27), where slack and electrical fail only on items that `signoff/pending` lists
-with their figures and causes (`tdo` and the inout ports' `tool:` row). It ran on a clean
-checkout (runs/signoff_release17.rst). Release 1.0 (`nandseq`), whose RTL, constraints and flow
-no commit after release 1.6 changed, keeps release 1.6's verdict, SIGNOFF OPEN with 27 checks
-passing on the same items (runs/signoff_release16.rst). The project's own checks fail only on the
-listed DQ pad load.
+**The design is not signed off.** Release 1.8's run ended SIGNOFF OPEN for release 1.0
+(`nandseq`, 27 checks pass), revision 2 (`nandseq_rev2`, 28), the 125 MHz grade (`nandseq_125`,
+27) and the 16 KB derivative (`nandseq_16k`, 27), where slack and electrical fail only on items
+that `signoff/pending` lists with their figures and causes (`tdo` and the inout ports' `tool:`
+row). It ran on clean checkouts (runs/signoff_release18.rst). The project's own checks fail only
+on the listed DQ pad load. Every configuration's sealed GDS passes the kit's TopMetal2 space
+beside a wide line (TM2.bR), which the sign-off command's DRC does not show; the project's own
+check `make tm2-space` holds each GDS to it (runs/corrections_release18.rst).
 
 Revision 2 is the hand-off design. It adds two read-only bits to STATUS, [18] and [19], each
 channel's R/B# after its synchronizer, reads ID 0x4E530002 and IDCODE 0x24E53001, and corrects
@@ -70,37 +70,78 @@ sign-off reads (runs/flow_timer.rst), and a fill with more GatPoly and with Meta
 Like revision 2 and the grade, it repairs after global routing with 1.0 ns of setup margin and
 without `tdo` (runs/corrections_release17.rst).
 
-The table gives the derivative's figures from release 1.7's run on a clean checkout
-(runs/signoff_release17.rst): its sign-off command (`release`) and its own checks in that run
+The table gives the derivative's figures from release 1.8's run on a clean checkout
+(runs/signoff_release18.rst): its sign-off command (`release`) and its own checks in that run
 (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.261 ns of setup uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.462 ns (slow, a read of `u_ch1.u_buf.u_bank2` into its capture register) | met | release |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.035 ns (fast) | met | release |
-| Host link | 4.5 ns | receive setup +2.047, hold +0.142 ns; transmit setup +1.746, hold +0.399 ns | met | release |
-| JTAG output delay (`tdo`) | 20 ns | -2.537 ns (slow), -0.276 ns (typical), as release 1.0 | open | release |
-| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.461 to +0.563 ns setup at slow on the eight banks, +2.58 ns on the microcode SRAMs; inputs +2.684 ns or more, input hold +0.056 ns or more on the banks and +0.032 ns on the microcode SRAMs (fast) | met | checks (`make d16k-banks`) |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.975 ns, 0.293 ns | met | checks |
-| Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.53% on the worse rail; workload 0.29% | met | release |
-| Power at typical | - | MBIST 91.00 mW; workload 88.26 mW | - | release |
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.488 ns (slow, a read of `u_ch1.u_buf.u_bank2` into its capture register) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.026 ns (fast) | met | release |
+| Host link | 4.5 ns | receive setup +1.899, hold +0.128 ns; transmit setup +1.625, hold +0.485 ns | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.520 ns (slow), -0.265 ns (typical), as release 1.0 | open | release |
+| 1024x32 reads into their capture registers | 0.41 ns for wire and skew | +0.484 to +0.587 ns setup at slow on the eight banks, +2.54 ns on the microcode SRAMs; inputs +2.676 ns or more, input hold +0.049 ns or more on the banks and +0.022 ns on the microcode SRAMs (fast) | met | checks (`make d16k-banks`) |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.961 ns, 0.257 ns | met | checks |
+| Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.51% on the worse rail; workload 0.29% | met | release |
+| Power at typical | - | MBIST 90.87 mW; workload 88.10 mW | - | release |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | release |
 | Late host, 60 us and 100 us answers | full rate, and a pause with no loss | 28.75 MB/s with no pause; 19.82 MB/s with 135.5 us paused | met | release |
 | Cells | the size check's ceiling 93,000 (62,000 planned) | 38,296 synthesized | met | release |
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
-| Spare cells, decap | 2%, 250 um; half the free rows | 2.25%, 163.8 um; 60.0% | met | checks |
+| Spare cells, decap | 2%, 250 um; half the free rows | 2.25%, 166.3 um; 60.0% | met | checks |
 | DRC with the kit's extra rules, LVS | no marker; clean | 0 markers; 24 of 24 items | met | release |
+| TopMetal2 space beside a line wider than 5 um (TM2.bR) | 5 um over more than 50 um | 0 markers (`make d16k-tm2-space`) | met | checks |
 | Testbench, gate simulation, mutants, coverage | every run | 17 of 17 and `mbist_race`; 24 of 24; 27 of 30 and 20 of 20; 3 of 3 items | met | release, checks |
-| DQ capture, modes 3 and 0 | at least 0 | mode 3 hold +0.189, setup +2.890 ns; mode 0 at the reset word +0.280 ns setup, +2.579 ns hold | met | checks |
+| DQ capture, modes 3 and 0 | at least 0 | mode 3 hold +0.169, setup +2.849 ns; mode 0 at the reset word +0.239 ns setup, +2.559 ns hold | met | checks |
 | Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins at 10.42 pF; 11.62 pF extracted | open, `tool:`; open | release, checks |
 | Scan, reset outputs, equivalence, crossings, floorplan | clean | 7,627 flops in eight chains; pass; 6 of 6; 13 of 13; 72 of 72 and its failing case | met | release, checks |
 | Status-poll loop | at most 6 cycles | at most 6 in every run at 8.695 ns | met | checks (`make d16k-poll`) |
 
-Release 1.7's run recorded the derivative's figures in runs/signoff.csv.
+Release 1.8's run recorded the derivative's figures in runs/signoff.csv.
+
+## Release 1.8
+
+Release 1.8 is the commit that carries this section. It corrects one fault of the layout that
+all four configurations share and one of release 1.0's clock tree that the new layout showed,
+and lays the four out anew (runs/corrections_release18.rst). Their
+sign-off ran in clean checkouts with build/ empty and 8 threads for every layout
+(runs/signoff_release18.rst): revision 2 and the derivative at commit 1a3fd0b (`make
+signoff-releases` and `make signoff-d16k`), the grade at aad8d3d (`make signoff-g125`) and
+release 1.0 at b5c3b56 (`make gds`, its sign-off command and its own checks), each with
+`--record`. The commits between them change only release 1.0's and the grade's post-tree step and
+the grade's configuration text; the final DEFs of revision 2, the derivative and the grade,
+rebuilt from a clean checkout of b5c3b56, equal the run's in every line. The commits after
+b5c3b56 change documents and run records only.
+
+| Fault | Where it was | Correction | Check |
+|---|---|---|---|
+| the core ring's two 8 um lines stood 2 um apart along the whole south and north core sides, against the kit's 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (`nandseq:drc:rule/TM2.bR`, 2 markers on the GDS of release 1.0, revision 2 and the grade, at (1320.00, 336.76) and (1320.00, 2305.46); the derivative drew the same ring) | flow/pdn.tcl, shared by every configuration | the ring's lines stand 5 um apart; the outer one ends 2.6 um short of the IO cells, whose TopMetal2 stops 47.5 um off their core edge | `make tm2-space` on every sealed GDS, and its case from release 1.7's ring (`make tm2-space-case`, in CI) |
+| with the new ring, release 1.0's sign-off failed the clock check: 179.31 ps of slew at typical on twelve boundary cells in the north pad band, against 150 ps | release 1.0's post-tree step: inv_2 leaves of the inverted tck tree under the channel 0 block, about 170 um from the cells they drive | release 1.0 takes revision 2's sizing of the leaf buffers to buf_4, and its leaf inverters below inv_4 take inv_4 (flow/cts_post_leaves.tcl); the worst clock slew is now 104.4 ps; the grade takes revision 2's sizing as well | the sign-off's clock check, 38 of 38 |
+
+The kit's own deck did not stand in for the rule: its topmetal2 table, run by the kit's script on
+the TopMetal2 of release 1.7's floorplan, executed TM2.bR and reported no marker on these lines.
+
+| Configuration | Verdict | Register setup, hold | `tdo` (slow) | Cells | Power (MBIST) | IR (MBIST) | Page data |
+|---|---|---|---|---|---|---|---|
+| release 1.0 `nandseq` | OPEN, 27 passed | +0.505, +0.041 ns | -2.513 ns | 33,925 | 77.75 mW | 0.43% | 57.38 MB/s |
+| revision 2 `nandseq_rev2` | OPEN, 28 passed | +0.798, +0.033 ns | -2.499 ns | 34,793 | 77.87 mW | 0.44% | 57.38 MB/s |
+| 125 MHz grade `nandseq_125` | OPEN, 27 passed | +0.496, +0.038 ns | -2.504 ns | 34,739 | 83.28 mW | 0.45% | 62.34 MB/s |
+| 16 KB derivative `nandseq_16k` | OPEN, 27 passed | +0.488, +0.026 ns | -2.520 ns | 38,296 | 90.87 mW | 0.51% | 57.38 MB/s |
+
+The DQ capture check passes on every new database: release 1.0 in mode 0 at TIMING0's reset word
+by 0.086 ns (mode 3 hold +0.223 ns), revision 2 by 0.493 ns (+0.180 ns), the derivative by
+0.239 ns (+0.169 ns), and the grade in mode 3 at 8.0 ns by 0.523 ns (hold at 8.695 ns +0.095 ns,
+the smallest DQ margin of the four). With the constraints' board driver in place of a 16 mA pad
+the derivative's mode 3 setup now misses by 0.021 ns, where release 1.7's layout kept +0.020 ns;
+the specification's DQ capture tables give these figures. Beyond the listed DQ pad load and the
+`tool:` row, every own check and case passed. The kit's extra DRC rules passed on every new GDS
+but release 1.0's, where they were not run: in the run on the derivative, and with `--only drc`
+on revision 2's and the grade's GDS of the run. Continuous integration (.ci/run with an empty
+environment on a clean clone of b5c3b56) passed 23 of 23 steps in 2,052 s on three CPUs.
 
 ## Release 1.7
 
-Release 1.7 is the commit that carries this section. It corrects one fault of the logic that
+Release 1.7 is commit 6489445. It corrects one fault of the logic that
 revision 2, the grade and the derivative share (runs/corrections_release17.rst), and lays the
 three out anew. Their sign-off ran in one clean checkout of commit d156ff5 with build/ empty
 (runs/signoff_release17.rst): `make rev2-gds`, revision 2's sign-off command with `--record` and
@@ -316,31 +357,32 @@ release 1.0's table) and revision 2's BSDL description. The sign-off's gate simu
 MBIST and boundary-scan runs on the final netlist at 8.0 ns, and `make g125-defects` the MBIST
 defect runs on both netlists.
 
-The table gives the grade's figures from release 1.7's run (`release`) and the project's own
+The table gives the grade's figures from release 1.8's run (`release`) and the project's own
 checks in it (`checks`). The slow corner is 1.08 V and 125 C with 5% OCV and 0.24 ns of setup
 uncertainty.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.0 ns | met in every mode and corner, worst +0.508 ns (slow, a read of `u_ch1.u_buf.u_bank0` into its capture register) | met | release |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.045 ns (fast) | met | release |
-| Flash outputs and DQ over two core cycles (16 ns) | 3.9 and 4.3 ns | setup +1.830 ns slow, hold +2.349 ns fast (func) | met | release |
-| Host link | 4.5 ns | receive setup +2.327, hold +0.140 ns; transmit setup +1.205, hold +0.435 ns | met | release |
-| JTAG output delay (`tdo`) | 20 ns | -2.527 ns (slow), -0.270 ns (typical), as release 1.0: the pad alone takes 4.52 ns | open | release |
-| SRAM reads into their capture registers | 0.66 ns for wire and skew on a 512x32 bank | +0.506 to +0.629 ns setup at slow on the eight banks, +1.93 ns on the microcode SRAMs; inputs +1.575 ns or more, input hold +0.043 ns or more (fast) | met | checks (`make g125-banks`) |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.945 ns, 0.162 ns | met | checks |
+| Core clock, register to register | 8.0 ns | met in every mode and corner, worst +0.496 ns (slow, `u_ch0.u_seq.cur_lun` to `u_ch0.u_sched.data_wait`) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.038 ns (fast) | met | release |
+| Flash outputs and DQ over two core cycles (16 ns) | 3.9 and 4.3 ns | setup +1.575 ns slow, hold +2.432 ns fast (func) | met | release |
+| Host link | 4.5 ns | receive setup +2.299, hold +0.123 ns; transmit setup +1.334, hold +0.426 ns | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.504 ns (slow), -0.255 ns (typical), as release 1.0: the pad alone takes 4.52 ns | open | release |
+| SRAM reads into their capture registers | 0.66 ns for wire and skew on a 512x32 bank | +0.503 to +0.672 ns setup at slow on the eight banks, +1.95 ns on the microcode SRAMs; inputs +1.202 ns or more, input hold +0.038 ns or more (fast) | met | checks (`make g125-banks`) |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.039 ns, 0.235 ns | met | checks |
 | Static IR drop at the heavier load (MBIST) | 1.6% per rail | 0.45% on the worse rail; workload 0.28% | met | release |
-| Power at typical | - | MBIST 83.05 mW; workload 89.98 mW | - | release |
+| Power at typical | - | MBIST 83.28 mW; workload 90.23 mW | - | release |
 | Sustained page data, both channels | at least 56.25 MB/s | 62.34 MB/s | met | release |
 | Cells | the size check's ceiling 93,000 | 34,739 synthesized | met | release |
 | Outline | die_area_um2 at most 6,969,600 | 6,969,600, pad order equal to release 1.0's | met | release, checks |
-| Spare cells, decap | 2%, 250 um; half the free rows | 2.08%, 166.6 um; 60.0% | met | checks |
+| Spare cells, decap | 2%, 250 um; half the free rows | 2.07%, 166.6 um; 60.0% | met | checks |
 | DRC, LVS | no marker; clean | 0 markers; 24 of 24 items | met | release |
-| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release17.rst) | met | own --only drc run |
+| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout, 3,907 s (runs/signoff_release18.rst) | met | own --only drc run |
+| TopMetal2 space beside a line wider than 5 um (TM2.bR) | 5 um over more than 50 um | 0 markers (`make g125-tm2-space`); release 1.7's ring had 2 | met | checks |
 | Testbench, gate simulation, mutants, coverage | every run at 8.0 ns | 17 of 17 and `mbist_race`; 24 of 24; 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
 | Four-state runs, MBIST defect runs | every run | 12 of 12 with no assertion failure; 24 of 24 on both netlists | met | checks |
 | Status-poll loop | at most 6 cycles | at most 6 in eleven runs; a copy with one more fetch cycle fails | met | checks |
-| DQ capture | at least 0 | 8.0 ns: mode 3 setup +0.373 ns (slow), hold +1.498 ns; mode 0 setup +4.373 ns; 8.695 ns: mode 3 hold +0.108, setup +3.153 ns, mode 0 setup +9.238 ns | met | checks |
+| DQ capture | at least 0 | 8.0 ns: mode 3 setup +0.523 ns (slow), hold +1.485 ns; mode 0 setup +4.523 ns; 8.695 ns: mode 3 hold +0.095, setup +3.303 ns, mode 0 setup +9.388 ns | met | checks |
 | Electrical limits; DQ pad load | Liberty's; 10 pF | 33 inout-port pins, as release 1.0; 11.62 pF extracted | open, `tool:`; open | release, checks |
 | Scan, reset outputs, equivalence, crossings, hand-off views, floorplan | clean | 7,038 flops in eight chains; pass; pass; 13 of 13; 26 checks; 63 of 63 and its failing case | met | release, checks |
 
@@ -398,36 +440,37 @@ its host and tester do about each.
 
 ## Targets and results
 
-The table gives revision 2 on its new layout. Every figure comes from release 1.7's run
+The table gives revision 2 on its new layout. Every figure comes from release 1.8's run
 (`release`) or from the project's own checks in it (`checks`), unless the last column names
 another record. The 125 MHz grade's and the derivative's tables are in their sections above;
-release 1.0's figures are those of its earlier releases, which release 1.6's run read again. The
-slow corner is 1.08 V and 125 C with 5% OCV.
+release 1.0's main figures from release 1.8's run are in the section Release 1.8. The slow
+corner is 1.08 V and 125 C with 5% OCV.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.827 ns (slow, `u_ch0.u_queue.lun_head` to `u_ch0.u_sched.switch_addr`) | met | release |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.044 ns (fast) | met | release |
-| Host receive input delay | 4.5 ns | setup +2.353 ns slow, hold +0.157 ns fast (func) | met | release |
-| Host transmit output delay on `host_tx_clk` | 4.5 ns | setup +0.987 ns slow, hold +0.684 ns fast (func) | met | release |
-| Flash outputs and DQ over two core cycles | 3.9 and 4.3 ns | setup +2.769 ns slow, hold +2.269 ns fast (func) | met | release |
+| Core clock, register to register | 8.695 ns | met in every mode and corner, worst +0.798 ns (slow, a read of `u_ch0.u_buf.u_bank1` into its capture register) | met | release |
+| Hold, every mode and corner | 50 ps uncertainty | met, worst +0.033 ns (fast) | met | release |
+| Host receive input delay | 4.5 ns | setup +2.355 ns slow, hold +0.196 ns fast (func) | met | release |
+| Host transmit output delay on `host_tx_clk` | 4.5 ns | setup +1.399 ns slow, hold +0.435 ns fast (func) | met | release |
+| Flash outputs and DQ over two core cycles | 3.9 and 4.3 ns | setup +2.889 ns slow, hold +2.349 ns fast (func) | met | release |
 | JTAG inputs | 20 ns | met in every mode | met | release |
-| JTAG output delay (`tdo`) | 20 ns | -2.493 ns (slow), -0.247 ns (typical); the pad alone takes 4.52 ns of 3.5; meets up to 18.1 MHz (runs/tdo.rst) | open | release |
-| Scan shift timing at 20 MHz | 20 ns port budgets | met but for `tdo`; DQ hold +1.493 ns fast | met | release |
-| Boundary-scan pads under EXTEST | 20 ns, 1.5 TCK periods | setup +2.275 ns slow | met | release |
+| JTAG output delay (`tdo`) | 20 ns | -2.499 ns (slow), -0.247 ns (typical); the pad alone takes 4.52 ns of 3.5; meets up to 18.1 MHz (runs/tdo.rst) | open | release |
+| Scan shift timing at 20 MHz | 20 ns port budgets | met but for `tdo`; DQ hold +1.522 ns fast | met | release |
+| Boundary-scan pads under EXTEST | 20 ns, 1.5 TCK periods | setup +2.424 ns slow | met | release |
 | Crossings and resets | listed schemes | 13 of 13 items pass | met | release |
-| Core clock insertion, pad to sink | at most 3.5 ns | 2.032 ns | met | checks |
-| Core clock skew, SRAM pins included | at most 0.6 ns | 0.223 ns | met | checks |
+| Core clock insertion, pad to sink | at most 3.5 ns | 2.052 ns | met | checks |
+| Core clock skew, SRAM pins included | at most 0.6 ns | 0.213 ns | met | checks |
 | Clock slew, every clock | 150 ps at typical | met (the tck tree's leaf buffers sized to buf_4, runs/corrections_rev2.rst) | met | release |
-| Static IR drop at the heavier load (MBIST, its own window) | 1.6% per rail | 0.41% on the worse rail | met | release |
-| Power at typical, core (VDD) and pads | - | MBIST 78.40 mW in all | - | release |
+| Static IR drop at the heavier load (MBIST, its own window) | 1.6% per rail | 0.44% on the worse rail | met | release |
+| Power at typical, core (VDD) and pads | - | MBIST 77.87 mW in all | - | release |
 | Sustained page data, both channels | at least 51.75 MB/s | 57.38 MB/s | met | release |
 | Cells | the size check's ceiling 93,000 | 34,793 synthesized | met | release |
 | Outline and package (frozen check against release 1.0) | die_area_um2 at most 6,969,600; ports, pad pins, pin order and outline of release 1.0 | 6,969,600; 4 of 4 items | met | release |
-| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.06%, 166.4 um | met | checks |
+| Spare-cell groups | 2% of cell area, every cell within 250 um | 2.09%, 166.4 um | met | checks |
 | Decap after repair | at least half the free row space | 60.0% | met | checks |
 | Seal ring, metal fill, DRC without waiver | no marker | 0 markers | met | release |
-| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout (runs/signoff_release17.rst) | met | own --only drc run |
+| The kit's extra DRC rules | no marker | 0 markers on the release run's GDS, with `--only drc` in the same checkout, 3,904 s (runs/signoff_release18.rst) | met | own --only drc run |
+| TopMetal2 space beside a line wider than 5 um (the kit's TM2.bR), which the sign-off's DRC does not show | 5 um over a parallel run of more than 50 um | 0 markers (`make rev2-tm2-space`); release 1.7's ring had 2 | met | checks |
 | LVS on the final GDS | clean | 24 of 24 items | met | release |
 | Routing, antennas, grid, macros, gate-level simulation, equivalence, rtl | clean | pass | met | release |
 | Testbench on RTL, mutants, coverage | every run; 26 of 30 and 14 of 20 mutants; 90% | 12 runs pass on the patched RTL, `mbist_race` passes (`make rev2-race`); 26 of 30 and 19 of 20; 3 of 3 items | met | release, checks |
@@ -435,23 +478,23 @@ slow corner is 1.08 V and 125 C with 5% OCV.
 | Scan shift through all eight chains | every chain | pass, 7,038 flops | met | checks |
 | No unknown control output after reset | none | pass | met | checks |
 | DQ pad load within the pad's tables | 10 pF | 11.62 pF extracted, 10.10 to 10.17 pF real (runs/dq_pad_load.rst) | open | checks |
-| DQ capture, measured on the hand-off views | at least 0 on both sides | mode 3 hold +0.151 ns (fast), setup +3.148 ns (slow); mode 0 at the reset word +0.538 ns setup, +2.541 ns hold | met | checks |
+| DQ capture, measured on the hand-off views | at least 0 on both sides | mode 3 hold +0.180 ns (fast), setup +3.103 ns (slow); mode 0 at the reset word +0.493 ns setup, +2.570 ns hold | met | checks |
 | SRAM reads and inputs into their registers | each SRAM's budget | pass at slow and fast; a clock cut to 7.3 ns fails (`make rev2-banks`) | met | checks |
 | Floorplan check | every item | 55 of 55, and its failing case | met | checks |
 | Hand-off views against the layout, pad order | no difference | 26 checks pass | met | checks |
 | BSDL of each revision against its RTL and interface | no difference | both pass, read by the BSDL parser | met | checks |
 
 Worst port slack by group, mode and corner (setup at slow, hold at fast, ns), of revision 2 in
-release 1.7's run by `scripts/port_slack.py`:
+release 1.8's run by `scripts/port_slack.py`:
 
 | Ports | func setup | func hold | shift setup | shift hold | mbist setup | mbist hold | bscan setup | bscan hold |
 |---|---|---|---|---|---|---|---|---|
-| host receive | +2.353 | +0.157 | +2.353 | +0.157 | +2.353 | +0.157 | +2.424 | - |
-| host transmit | +0.987 | +0.684 | +6.436 | +0.684 | +0.987 | +0.684 | +6.247 | +27.547 |
-| flash channel 0 | +2.769 | +2.507 | +6.393 | +1.493 | +2.769 | +2.507 | +5.887 | +27.352 |
-| flash channel 1 | +3.273 | +2.269 | +6.445 | +1.603 | +3.273 | +2.269 | +5.845 | +27.148 |
-| jtag | -2.493 | +26.402 | -2.493 | +26.402 | -2.493 | +26.402 | -2.493 | +26.402 |
-| other | +1.816 | - | +1.816 | - | +1.816 | - | +2.275 | - |
+| host receive | +2.355 | +0.196 | +2.355 | +0.196 | +2.355 | +0.196 | +2.424 | - |
+| host transmit | +1.399 | +0.435 | +6.377 | +0.435 | +1.399 | +0.435 | +6.183 | +27.537 |
+| flash channel 0 | +2.889 | +2.495 | +6.438 | +1.522 | +2.889 | +2.495 | +6.023 | +27.301 |
+| flash channel 1 | +3.063 | +2.349 | +6.453 | +1.638 | +3.063 | +2.349 | +5.976 | +27.207 |
+| jtag | -2.499 | +26.402 | -2.499 | +26.402 | -2.499 | +26.402 | -2.499 | +26.402 |
+| other | +2.154 | - | +2.154 | - | +2.154 | - | +2.642 | - |
 
 In bscan the host receive pins and `irq_n` have no hold check, since the core sees them low and
 the boundary cells capture them as untimed snapshots.
@@ -476,13 +519,14 @@ flat.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; revision 2's lock, design description and testbench on the patched copy, its race run, its synthesis and placement, its floorplan check and every mode's constraints on its placement, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design; the 125 MHz grade's lock, design description and testbench at 8.0 ns, its synthesis and placement, its floorplan check with the capture strips and its failing case, and every mode's constraints on its placement; the same steps for the 16 KB derivative at 8.695 ns. The routing, sign-off and own checks of the grade and the derivative run in `make signoff`, outside CI |
+| `make ci` | the test command of continuous integration: lock, design description, testbench, coverage and mutants; the TopMetal2 space check's failing case; revision 2's lock, design description and testbench on the patched copy, its race run, its synthesis and placement, its floorplan check and every mode's constraints on its placement, and its R/B# step cases; the timing rule's words; synthesis through global placement; the floorplan, layout and scan checks; equivalence of the placed netlist with the RTL and the check's bad inputs; every mode's constraints on the placed design; the 125 MHz grade's lock, design description and testbench at 8.0 ns, its synthesis and placement, its floorplan check with the capture strips and its failing case, and every mode's constraints on its placement; the same steps for the 16 KB derivative at 8.695 ns. The routing, sign-off and own checks of the grade and the derivative run in `make signoff`, outside CI |
 | `make gds` | the whole flow to release 1.0's sealed, filled GDS |
 | `make rev2-src`, `rev2-synth`, `rev2-place`, ..., `rev2-gds`, `rev2-picture`, `rev2-handoff`, `rev2-check-handoff`, `rev2-checks`, `rev2-check`, `rev2-banks`, `rev2-bench4` | revision 2: the patched copy of the RTL and testbench (eco/) under build/rev2/src, each stage of release 1.0's flow on it in build/rev2, its hand-off views and their check, its own checks on the final database, its floorplan check, each SRAM's read and input timing, and its twelve four-state runs; doc/images/routed_rev2.png is a copy of its picture |
 | `make picture` | the picture of the routed chip, of which doc/images/routed.png is a copy |
 | `make handoff` | release 1.0's hand-off views (`make rev2-handoff` for revision 2's): GDS, netlists with and without supplies, the constraints of each mode, LEF, and SPEF and a Liberty view at each of the slow, typical and fast corners |
+| `make tm2-space`, `rev2-tm2-space`, `g125-tm2-space`, `d16k-tm2-space`, `tm2-space-case` | TopMetal2's space beside a line wider than 5 um (the kit's main rule TM2.bR, 5 um over a parallel run of more than 50 um) on each configuration's sealed, filled GDS, which the sign-off command's DRC does not show (scripts/check_tm2_space.py); the case draws release 1.7's core ring and lines at the rule's limits and must fail on three markers |
 | `make check-handoff` | after `make handoff`: LEF, GDS and ports against the final layout, and the pad ring against the specification's pad order; a swapped pad order and a moved pin must fail it |
-| `make signoff` | all four configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect, race and poll runs, BSDL, hand-off, SRAM timing and DQ capture in both modes at 8.0 and 8.695 ns) and `signoff-d16k` (the derivative's, as the grade's, with its BSDL on the final netlist and its DQ capture at 8.695 ns), each after or, with `G125_CPUS=` or `D16K_CPUS=`, beside `signoff-releases` (one of the two at most in 47 GB of memory), which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's floorplan check, MBIST defect and race runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case, the BSDL check of both revisions, the hand-off views of both with their check, revision 2's SRAM timing, and the DQ capture on both; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | all four configurations: `signoff-g125` (the grade's layout, sign-off run, power at both loads, own checks, four-state, defect, race and poll runs, BSDL, TopMetal2 space, hand-off, SRAM timing and DQ capture in both modes at 8.0 and 8.695 ns) and `signoff-d16k` (the derivative's, as the grade's, with its BSDL on the final netlist and its DQ capture at 8.695 ns), each after or, with `G125_CPUS=` or `D16K_CPUS=`, beside `signoff-releases` (one of the two at most in 47 GB of memory), which is release 1.0 and revision 2 from empty, the sign-off command on both configurations, the project's own checks on both final databases, revision 2's floorplan check, MBIST defect and race runs and R/B# step cases, the timing rule's words and the testbench at 8.0 ns, the spare hole case, the BSDL check of both revisions, the TopMetal2 space check on both GDS with its case, the hand-off views of both with their check, revision 2's SRAM timing, and the DQ capture on both; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-rb-steps` | the R/B# steps of the powerup run on two bad copies of revision 2: STATUS[18] and [19] one cycle late must pass, two cycles late must fail |
 | `make check-timing-rule` | the testbench's timing rule at 8.695 and 8.0 ns against the word tables of the specification and the interface; the 8.0 ns words against the interface's 8.695 ns table must fail |
 | `make check-period` | the testbench at 8.0 ns on revision 2, which must fail on its reset values, on a test copy with the reset values of 8.0 ns (tests/cases/rev2_reset_8ns.patch), whose twelve runs must pass, and on that copy with the checkers left at 8.695 ns, with nothing loaded at the first reset, with the probes on the mode 3 words, and without `+period_ns`, each of which must fail |
