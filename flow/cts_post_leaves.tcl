@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] cts_post_rev2.tcl]
 
-# Release 1.0's tree builder also ends the inverted tck tree in leaf inverters, and puts some
-# inv_2 leaves under the channel 0 block, about 170 um south of the three boundary cells in the
-# north pad band that each drives: 179 ps of slew at typical, over the 150 ps limit. Every leaf
-# inverter below inv_4 takes inv_4, as revision 2's step gives its leaf buffers buf_4.
+# Release 1.0's tree ends the inverted tck tree in leaf inverters. Some stand under the channel 0
+# block, up to about 170 um from the boundary cells in the north pad band that they drive, where an
+# inv_2 takes the clock slew past 150 ps at typical. Every leaf inverter below inv_4 takes inv_4,
+# as revision 2's step gives its leaf buffers buf_4.
 set block [ord::get_db_block]
 set leaf_inverter [[ord::get_db] findMaster sg13g2_inv_4]
 set sized 0
