@@ -111,7 +111,8 @@ release 1.0 at b5c3b56 (`make gds`, its sign-off command and its own checks), ea
 `--record`. The commits between them change only release 1.0's and the grade's post-tree step and
 the grade's configuration text; the final DEFs of revision 2, the derivative and the grade,
 rebuilt from a clean checkout of b5c3b56, equal the run's in every line. The commits after
-b5c3b56 change documents and run records only.
+b5c3b56 change documents, run records and one comment of release 1.0's post-tree step, and
+release 1.0's final DEF rebuilt after them equals the run's in every line.
 
 | Fault | Where it was | Correction | Check |
 |---|---|---|---|
