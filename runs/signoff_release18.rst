@@ -154,7 +154,8 @@ Scan flops        6,980            7,038            7,038            7,627
 
 Continuous integration, ``.ci/run`` with ``env -i PATH=$PATH CPUS=12-14`` on a clean clone of
 b5c3b56, passed 23 of 23 steps in 2,052 s on three CPUs of the loaded machine, the TopMetal2 case
-among them. The commits after b5c3b56 change documents, run records and the comment of release
+among them, and again on a clean clone of fbee3d0 with ``CPUS=0-11``, 23 of 23 in 1,621 s. The
+commits after b5c3b56 change documents, run records and the comment of release
 1.0's post-tree step (949911e); release 1.0's final DEF, rebuilt with ``make eco`` from a clean
 checkout of 949911e, equals the run's in every line.
 
