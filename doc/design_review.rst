@@ -620,10 +620,11 @@ SRAM Liberty files.
        12.13 ns (release 1.0, revision 2) and 11.93 ns (grade).
      - medium
      - The check judges mode 0 with the words of a TIMING0 value, by default the reset value of
-       the database's RTL. The host writes TIMING0 = 0x00076766 on release 1.0 and revision 2
-       before its first read (+8.74 ns, +5.87 ns with the board driver). The grade's reset value
-       passes with either driver and is unchanged. The specification gives the measured round
-       trip beside the rule, and the words for other periods.
+       the database's RTL. On release 1.0 and revision 2, a host whose flash drives DQ more
+       weakly than a 16 mA pad writes TIMING0 = 0x00076766 before its first descriptor, as the
+       interface specification states; the specification's DQ capture tables give the margins.
+       The grade's reset value passes with either driver and is unchanged. The specification
+       gives the measured round trip beside the rule, and the words for other periods.
      - ``make dq-capture`` in ``make signoff`` on all three databases (both modes), with the
        host's word as ``DQ_TIMING0``; ``make dq-capture-case``, where a capture one edge early
        fails mode 0

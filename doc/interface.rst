@@ -398,10 +398,10 @@ to TIMING0.
 
 The reset value of TIMING0 on release 1.0, revision 2 and the 16 KB derivative captures DQ at
 cycle 6. It meets DQ setup at the slow corner on each of them with a flash that drives DQ as hard
-as a 16 mA pad, by 0.04 ns on release 1.0 and by 0.17 and 0.26 ns on revision 2 and the
-derivative. A host whose flash drives DQ more weakly writes TIMING0 = 0x00076766 on each channel
-before its first descriptor, that is RE# low for 7 cycles and capture at cycle 7, with the other
-fields as reset, since every status poll and read captures DQ by TIMING0. That word keeps 5.8 ns
+as a 16 mA pad. The specification's DQ capture tables (DQ capture point) give the margins. A
+host whose flash drives DQ more weakly writes TIMING0 = 0x00076766 on each channel before its
+first descriptor, that is RE# low for 7 cycles and capture at cycle 7, with the other fields as
+reset, since every status poll and read captures DQ by TIMING0. That word keeps 5.8 ns
 or more with any driver that the specification considers. The speed grade's reset value already
 captures at cycle 7.
 
